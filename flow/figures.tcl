@@ -3,16 +3,25 @@
 # Timing, area and clock figures of a stage
 # =============================================================================
 
-# Register clock latency at each corner, midway between early and late, as
-# the port budgets count it.
+# Clock arrival at one pin and corner, midway between early and late, or
+# an empty string where the clock does not reach the pin.
+proc clock_arrival {pin clock corner} {
+  set head "([get_name [get_clocks $clock]] ^) r "
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  set at [string first $head $text]
+  if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# Register clock latency at each corner, as the port budgets count it.
 proc register_latencies {clock corner} {
-  set head    "([get_name [get_clocks $clock]] ^) r "
   set latency {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    set at [string first $head $text]
-    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
-      dict set latency [get_full_name $pin] [expr {($early + $late) / 2}]
+    set arrival [clock_arrival $pin $clock $corner]
+    if {$arrival ne ""} {
+      dict set latency [get_full_name $pin] $arrival
     }
   }
   return $latency

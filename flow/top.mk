@@ -178,8 +178,10 @@ top.stitch        := SIGNAL_LAYERS=M2-M7 \
 
 # LVT buffers, clock wires priced as M5, and skew bounded well inside the
 # port registers' window around the mean arrival. The SRAMs' clocks join the
-# register tree after it is built. The hold repair may add buffers beyond
-# the usual share, because every SRAM input needs about 50 ps.
+# register tree after it is built, each on the tap whose arrival puts it
+# 15 ps ahead of the registers' mean, since the read paths bind. An error of
+# 1 ps is priced as 2 um of wire. The hold repair may add buffers beyond the
+# usual share, because every SRAM input needs about 50 ps.
 top.cts           := SIGNAL_LAYERS=M2-M7 \
                      CLOCK_LAYERS=M4-M7 \
                      CORNERS=slow,fast \
@@ -191,6 +193,10 @@ top.cts           := SIGNAL_LAYERS=M2-M7 \
                      SRAM_MASTER=fakeram_256x128 \
                      SRAM_CLOCK_PIN=clk \
                      SRAM_GATE_CELL=ICGx5_ASAP7_75t_L \
+                     SRAM_CLOCK_CORNER=slow \
+                     SRAM_CLOCK_ADVANCE=15 \
+                     SRAM_ARRIVAL_WEIGHT=2 \
+                     SRAM_SKEW_LIMIT=40 \
                      TILE_MASTER=jdd_tile \
                      SYNCHRONIZER_FIRST=*_sync.stage1* \
                      SYNCHRONIZER_SECOND=*_sync.stage2* \

@@ -56,11 +56,8 @@ clock_tree_synthesis \
 # SRAM clocks on the register tree
 # -----------------------------------------------------------------------------
 
-# Each SRAM's gate takes the net that feeds the leaf buffer nearest to it,
-# so that the gate's own delay stands in for the leaf's and the SRAM is
-# clocked about with its registers.
-# Only leaves that no clock gate drives serve, because a gated branch
-# stops with its gate's enable.
+# Only nets that reach the root through buffers alone can clock an SRAM,
+# because a gated branch stops with its gate's enable.
 proc ungated {net} {
   for {set steps 0} {$steps < 64} {incr steps} {
     if {[llength [$net getBTerms]] > 0} {
@@ -79,22 +76,12 @@ proc ungated {net} {
   return 0
 }
 
-set leaf_buffers {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} {
-    continue
-  }
-  set input [lindex [input_iterms $inst] 0]
-  if {[$input getNet] ne "NULL" && [ungated [$input getNet]]} {
-    lappend leaf_buffers [list $inst {*}[inst_centre $inst]]
-  }
-}
-if {[llength $leaf_buffers] == 0} {
-  stage_fail "the tree has no leaf buffers"
+proc sram_arrival {sram} {
+  return [clock_arrival [get_pins [$sram getName]/$::env(SRAM_CLOCK_PIN)] clk $::env(SRAM_CLOCK_CORNER)]
 }
 
-# Each gate first moves beside its SRAM's clock pin, in the channel that
-# the pins face, and is legalized with the repair's cells.
+# Each gate moves beside its SRAM's clock pin, in the channel that the pins
+# face, and is legalized with the repair's cells.
 foreach entry $sram_gates {
   lassign $entry sram gated_net gate old_net
   set pin_box  [[$sram findITerm $::env(SRAM_CLOCK_PIN)] getBBox]
@@ -108,23 +95,99 @@ foreach entry $sram_gates {
   $gate setLocation $gate_x $pin_y
   $gate setPlacementStatus PLACED
   $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+  [$sram findITerm $::env(SRAM_CLOCK_PIN)] connect $gated_net
+}
+
+# Every ungated net of the tree is a tap, at the arrival of its driver's
+# output and at the driver's and loads' places.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [output_iterm $inst]
+  set net    [$output getNet]
+  if {$net eq "NULL" || ![ungated $net]} {
+    continue
+  }
+  set arrival [clock_arrival [get_pins [$inst getName]/[[$output getMTerm] getName]] clk $::env(SRAM_CLOCK_CORNER)]
+  if {$arrival eq ""} {
+    continue
+  }
+  set places {}
+  foreach iterm [$net getITerms] {
+    lappend places [inst_centre [$iterm getInst]]
+  }
+  lappend taps [list $net $arrival $places]
+}
+if {[llength $taps] == 0} {
+  stage_fail "the tree has no ungated nets"
+}
+
+# The SRAMs are aimed at the registers' mean arrival less an advance,
+# because their read paths are longer than the paths into them.
+set latency {}
+foreach {pin arrival} [register_latencies clk $::env(SRAM_CLOCK_CORNER)] {
+  set master [[[$block findInst [file dirname $pin]] getMaster] getName]
+  if {$master ni [list $::env(TILE_MASTER) $::env(SRAM_MASTER)] && ![string match ICG* $master]} {
+    lappend latency $arrival
+  }
+}
+set mean   [expr {[tcl::mathop::+ {*}$latency] / [llength $latency]}]
+set target [expr {$mean - $::env(SRAM_CLOCK_ADVANCE)}]
+puts [format "SRAM clock target: %.1f ps, register mean %.1f ps at %s" $target $mean $::env(SRAM_CLOCK_CORNER)]
+
+# The delay from tap to SRAM is taken through each gate on a first tap,
+# and the tap is then chosen by its arrival error, priced as wire length,
+# plus its distance.
+foreach entry $sram_gates {
+  lassign $entry sram gated_net gate old_net
   lassign [inst_centre $gate] x y
   set best      {}
   set best_cost inf
-  foreach leaf $leaf_buffers {
-    set cost [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
-    if {$cost < $best_cost} {
-      set best      [lindex $leaf 0]
-      set best_cost $cost
+  foreach tap $taps {
+    foreach place [lindex $tap 2] {
+      set cost [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$cost < $best_cost} {
+        set best      $tap
+        set best_cost $cost
+      }
     }
   }
-  set tree_net [[lindex [input_iterms $best] 0] getNet]
-  [$gate findITerm CLK] connect $tree_net
-  [$sram findITerm $::env(SRAM_CLOCK_PIN)] connect $gated_net
-  puts [format "SRAM %s: gate on %s, %.1f um from %s" [$sram getName] [$tree_net getName] \
-    [expr {double($best_cost) / $units}] [$best getName]]
+  [$gate findITerm CLK] connect [lindex $best 0]
+  estimate_parasitics -placement
+  set delay [expr {[sram_arrival $sram] - [lindex $best 1]}]
+
+  set best_cost inf
+  foreach tap $taps {
+    set error [expr {abs([lindex $tap 1] + $delay - $target)}]
+    foreach place [lindex $tap 2] {
+      set distance [expr {double(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / $units}]
+      set cost     [expr {$error * $::env(SRAM_ARRIVAL_WEIGHT) + $distance}]
+      if {$cost < $best_cost} {
+        set best      $tap
+        set best_cost $cost
+      }
+    }
+  }
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [lindex $best 0]
 }
-set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+set worst 0.0
+foreach entry $sram_gates {
+  lassign $entry sram gated_net gate old_net
+  set offset [expr {[sram_arrival $sram] - $mean}]
+  puts [format "SRAM %s: gate on %s, %+.1f ps from the register mean" \
+    [$sram getName] [[[$gate findITerm CLK] getNet] getName] $offset]
+  set worst [expr {max($worst, abs($offset))}]
+}
+if {$worst > $::env(SRAM_SKEW_LIMIT)} {
+  stage_fail [format "an SRAM is clocked %.1f ps from the register mean, over %s ps" $worst $::env(SRAM_SKEW_LIMIT)]
+}
 
 # -----------------------------------------------------------------------------
 # Scan chains by clock leaf
