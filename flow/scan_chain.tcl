@@ -218,6 +218,9 @@ proc remove_dangling {patterns} {
 # The chain is traced back from the scan output through buffers and
 # inverters. Returns the flops from the scan input on, the net at the first
 # flop's scan input and the pin that the last flop drives towards the port.
+# A repair buffer on the way may also drive functional loads, so the
+# chain's end is cut at the first net, seen from the port, that has other
+# loads.
 proc trace_chain {scan_in scan_out limit} {
   set block [ord::get_db_block]
   set net   [[$block findBTerm $scan_out] getNet]
@@ -226,6 +229,10 @@ proc trace_chain {scan_in scan_out limit} {
   set head  NULL
   set load  NULL
   for {set steps 0} {$steps < $limit} {incr steps} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {$tail eq "NULL" && $load ne "NULL" && [llength $loads] > 1} {
+      set tail $load
+    }
     set bterms [lmap bterm [$net getBTerms] {$bterm getName}]
     if {$scan_in in $bterms} {
       return [list [lreverse $flops] $head $tail]
