@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # =============================================================================
 
-include = "signoff/jdd_top.limits.toml"
+include = ["signoff/jdd_top.limits.toml", "signoff/jdd_top.sources.toml"]
 design  = "designs/jdd_top.json"
 
 [files]
