@@ -592,6 +592,69 @@ $(TILE_ABSTRACT_DIR)/jdd_tile_%.lib: $(TILE_ABSTRACT_DIR)/%.stamp
 	    $(PNR_RUN) flow/abstract.tcl $(call run_stage,$(@D)/$*.log)
 
 # -----------------------------------------------------------------------------
+# Top hand-off views
+# -----------------------------------------------------------------------------
+
+# As for the tile, each Liberty view is written in a session with its own
+# corner alone, the tiles' views of that corner included.
+TOP_VIEW_DIR    := $(BUILD)/top/views
+TOP_VIEWS       := $(TOP_VIEW_DIR)/jdd_top.lef $(TOP_VIEW_DIR)/jdd_top_slow.lib $(TOP_VIEW_DIR)/jdd_top_fast.lib
+top_corner.slow  = $(SLOW_LIBS) $(SRAM_LIB) $(TILE_ABSTRACT_DIR)/jdd_tile_slow.lib
+top_corner.fast  = $(FAST_LIBS) $(SRAM_LIB) $(TILE_ABSTRACT_DIR)/jdd_tile_fast.lib
+
+top_view_env    = $(call layout_env,top) $(top.report) $(top.abstract) \
+                  INPUT_DB=$(TOP_DIR)/final.odb \
+                  VIEW_SDC=$(TOP_VIEW_DIR)/$(1).sdc
+
+.PHONY: top-views handoff
+
+top-views: $(TOP_VIEWS)
+
+$(TOP_VIEW_DIR)/lef.stamp: $(TOP_DIR)/final.odb flow/abstract.tcl $(FLOW_SCRIPTS) $(top.SDC_FILE) $(top.LIB_FILES) FORCE
+	$(call stamp,$(PNR_VERSION) $(call top_view_env,lef))
+
+$(TOP_VIEW_DIR)/jdd_top.lef: $(TOP_VIEW_DIR)/lef.stamp
+	@echo "top $(notdir $@)"
+	@rm -f $@
+	@env $(call top_view_env,lef) \
+	    VIEW=lef \
+	    VIEW_FILE=$@ \
+	    $(PNR_RUN) flow/abstract.tcl $(call run_stage,$(@D)/lef.log)
+
+$(TOP_VIEW_DIR)/%.stamp: $(TOP_DIR)/final.odb flow/abstract.tcl $(FLOW_SCRIPTS) $(top.SDC_FILE) $$(top_corner.$$*) FORCE
+	$(call stamp,$(PNR_VERSION) $(call top_view_env,$*) $(top_corner.$*))
+
+$(TOP_VIEW_DIR)/jdd_top_%.lib: $(TOP_VIEW_DIR)/%.stamp
+	@echo "top $(notdir $@)"
+	@rm -f $@
+	@env $(call top_view_env,$*) \
+	    LIB_FILES='$(top_corner.$*)' \
+	    VIEW=lib \
+	    VIEW_FILE=$@ \
+	    VIEW_LIBRARY=jdd_top_$* \
+	    $(PNR_RUN) flow/abstract.tcl $(call run_stage,$(@D)/$*.log)
+
+# The hand-off set of the macro: layout, abstract, timing views, netlists
+# and parasitics of both levels, and the constraints of both modes.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_FILES   := $(TOP_DIR)/final.gds $(TOP_VIEWS) \
+                   $(TOP_DIR)/final.v $(TOP_DIR)/final.spef \
+                   $(BUILD)/tile/final.v $(BUILD)/tile/final.spef \
+                   constraints/jdd_top_func.sdc constraints/jdd_top_shift.sdc
+
+handoff: $(HANDOFF_FILES)
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+	@cp $(TOP_DIR)/final.gds    $(HANDOFF_DIR)/jdd_top.gds
+	@cp $(TOP_VIEWS) constraints/jdd_top_func.sdc constraints/jdd_top_shift.sdc $(HANDOFF_DIR)/
+	@cp $(TOP_DIR)/final.v      $(HANDOFF_DIR)/jdd_top.v
+	@cp $(TOP_DIR)/final.spef   $(HANDOFF_DIR)/jdd_top.spef
+	@cp $(BUILD)/tile/final.v   $(HANDOFF_DIR)/jdd_tile.v
+	@cp $(BUILD)/tile/final.spef $(HANDOFF_DIR)/jdd_tile.spef
+	@cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
+	@ls -l $(HANDOFF_DIR)
+
+# -----------------------------------------------------------------------------
 # Checks and continuous integration
 # -----------------------------------------------------------------------------
 
@@ -600,6 +663,7 @@ include tools/equivalence.mk
 include tools/reset_check.mk
 include scripts/ci.mk
 include tools/timing.mk
+include scripts/signoff.mk
 
 # -----------------------------------------------------------------------------
 # Layout picture

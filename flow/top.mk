@@ -245,3 +245,9 @@ top.final         := CORNERS=slow,fast \
 top.stream        := TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt \
                      PIN_DATATYPE=251 \
                      ALLOW_EMPTY=fakeram_*
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+top.abstract      := RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
