@@ -787,6 +787,13 @@ to 15. The run ``extremes`` reaches the largest and smallest sums
 under patterns of ``pipeline_enable``. The bench serves the tile's level as
 an extra bench for coverage and mutants.
 
+The RTL is frozen at commit a6f2cb6, the register file's constant-select
+change, which is the last change that the layout and sign-off runs called
+for. All runs together then reach 99.6% of the lines and 98.9% of the
+branches, and coverage runs in the integration test with the benches and
+mutants. An RTL change after the freeze needs a reason from a report, a
+review or a failing test, which its commit names.
+
 Tile utilization is checked on the placed and routed tile by the
 project's utilization script, and the SLVT share of each level is counted
 on its final netlist. Power and static IR drop are checked by the power and

@@ -4,7 +4,7 @@
 # =============================================================================
 
 SIGNOFF          := signoff
-CI_CHECKS        ?= lock,design,bench,mutants
+CI_CHECKS        ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-floorplan-cases ci-function-tile ci-function-top
 .PHONY: ci-tile-flow ci-early-tile ci-early-top
@@ -24,7 +24,7 @@ ci-model:
 ci-floorplan-cases: check-floorplan-cases
 
 # -----------------------------------------------------------------------------
-# Bench, mutants and lock at both levels
+# Bench, coverage, mutants and lock at both levels
 # -----------------------------------------------------------------------------
 
 ci-function-tile:
