@@ -1,0 +1,16 @@
+name,figure,value
+jdd_tile,bench_cycles_per_quad,20.771
+jdd_tile,bench_power_from_ns,152365
+jdd_tile,bench_power_to_ns,191497
+jdd_tile,cell_area_um2,1613.32
+jdd_tile,core_area_um2,2700.68
+jdd_tile,die_area_um2,2831.32
+jdd_tile,excepted_endpoints,0
+jdd_tile,exceptions,2
+jdd_tile,hold_slack_ns,0.011415
+jdd_tile,period_ns,0.889
+jdd_tile,power_mw,1.25927
+jdd_tile,setup_slack_ns,0.0134
+jdd_tile,synth_cells,8017
+jdd_tile,timed_endpoints,7658
+jdd_tile,wire_length_um,75000.3
