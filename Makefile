@@ -526,14 +526,14 @@ TILE_NETLIST   := $(BUILD)/tile/final.v
 scan_sim        = $(SIM_RUN) --top jdd_tile_scan_tb $(CELL_MODELS) $(1) $(SCAN_BENCH) \
                     +chain_length=$$(grep -c '^ *SDF' $(1)) > $(2) 2>&1
 
-.PHONY: tile-scan tile-scan-broken
+.PHONY: tile-shift tile-shift-broken
 
 $(SCAN_SIM_DIR)/cells_%.v:
 	@mkdir -p $(@D)
 	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$(word 2,$(subst _, ,$*))/g' \
 	    $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_$(word 1,$(subst _, ,$*))_RVT_TT_*.v) > $@
 
-tile-scan: $(BUILD)/tile/final.odb $(SCAN_BENCH) $(CELL_MODELS)
+tile-shift: $(BUILD)/tile/final.odb $(SCAN_BENCH) $(CELL_MODELS)
 	@echo "tile scan shift"
 	@$(call scan_sim,$(TILE_NETLIST),$(SCAN_SIM_DIR)/scan.log) || \
 	    { tail -n 20 $(SCAN_SIM_DIR)/scan.log; echo "failed, see $(SCAN_SIM_DIR)/scan.log"; exit 1; }
@@ -541,7 +541,7 @@ tile-scan: $(BUILD)/tile/final.odb $(SCAN_BENCH) $(CELL_MODELS)
 
 # The same bench on a copy whose chain skips one flop must fail on the
 # shifted data.
-tile-scan-broken: $(BUILD)/tile/final.odb $(SCAN_BENCH) $(CELL_MODELS) tests/scan_break.py
+tile-shift-broken: $(BUILD)/tile/final.odb $(SCAN_BENCH) $(CELL_MODELS) tests/scan_break.py
 	@echo "tile scan shift, broken chain"
 	@$(PYTHON) tests/scan_break.py $(TILE_NETLIST) $(SCAN_SIM_DIR)/broken.v
 	@if $(call scan_sim,$(SCAN_SIM_DIR)/broken.v,$(SCAN_SIM_DIR)/broken.log); then \
@@ -664,6 +664,7 @@ include tools/reset_check.mk
 include scripts/ci.mk
 include tools/timing.mk
 include scripts/signoff.mk
+include scripts/scan.mk
 
 # -----------------------------------------------------------------------------
 # Layout picture

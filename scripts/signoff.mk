@@ -32,7 +32,7 @@ power-sources-check: $(TOP_FINAL_DEF)
 # The project's own checks, each of which has failed once on a bad input
 SIGNOFF_CHECKS   := check-tile-floorplan check-top-floorplan equivalence-tile \
                     reset-check reset-check-fault \
-                    tile-scan tile-scan-broken top-scan top-scan-broken \
+                    tile-shift tile-shift-broken top-shift top-shift-broken \
                     timing-flat timing-targets timing-cases power-sources-check
 
 .PHONY: signoff-build signoff-checks signoff
