@@ -14,3 +14,19 @@ jdd_tile,setup_slack_ns,0.0134
 jdd_tile,synth_cells,8017
 jdd_tile,timed_endpoints,7658
 jdd_tile,wire_length_um,75000.3
+jdd_top,bench_cycles_per_quad,20.771
+jdd_top,bench_power_from_ns,152365
+jdd_top,bench_power_to_ns,191497
+jdd_top,cell_area_um2,7614.57
+jdd_top,core_area_um2,130184
+jdd_top,die_area_um2,183370
+jdd_top,excepted_endpoints,326
+jdd_top,exceptions,13
+jdd_top,hold_slack_ns,0.01012
+jdd_top,max_delays_ns,0.889
+jdd_top,period_ns,0.889
+jdd_top,power_mw,56.663
+jdd_top,setup_slack_ns,0.014375
+jdd_top,synth_cells,23244
+jdd_top,timed_endpoints,29673
+jdd_top,wire_length_um,1.30815e+06

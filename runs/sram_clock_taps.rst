@@ -59,3 +59,42 @@ that also drives functional logic, as the top's already did. The rebuilt
 tile and top are identical to the ones before, since no such buffer stood
 on a chain's end. The tile's whole run on this tile (R-12) passed every
 check, record included, with setup +13.4 ps at SS and hold +11.4 ps at FF.
+
+Run R-13 is the top's whole sign-off run on the layout of R-11. Every check
+passed but the record check, which failed only because the pending row for
+the record had nothing left under it. Its lines for the checks that the
+earlier runs had failed or left out read as follows.
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+         note: static, with ideal supplies: VDD at the 510 points of
+               power.sources; VSS at the 425 points of power.sources
+   PASS  drc          3 of 3 items passed
+         note: 141359 markers lie in 13 rules that stock blocks break too,
+               and are not judged
+   FAIL  record       0 of 1 items passed
+         fail pending/*: nothing fails under the pending row jdd_top:record
+
+The following table gives its main figures.
+
+======================  ========================  ========================
+Figure (R-13)           Value                     Limit
+======================  ========================  ========================
+Setup slack, SS         +14.4 ps                  0
+Hold slack, FF          +10.1 ps                  0
+Clock skew              29.3 ps                   within the port rule
+Port skew, clk          13.9 ps                   44.5 ps
+Clock slew, TT          30.8 ps                   60 ps
+Power, workload         56.7 mW (estimate)
+Static IR drop          0.77% VDD, 0.63% VSS      2%
+Mutants                 three survivors           within the bars
+Synthesized cells       23,244                    40,000
+======================  ========================  ========================
+
+The DRC markers are of the same 13 rules as in R-09, which the check does
+not judge. The IR figures rest on the feed points of the integration
+notes, one every 40 um along every M7 strap, and the SRAM power on the
+1.6 mW of the specification.
