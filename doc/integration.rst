@@ -25,7 +25,8 @@ the chip must provide around the macro.
 Deliverables
 ============
 
-The build produces the following views of the macro from a clean checkout.
+The build produces the following views of the macro from a clean checkout,
+and ``make handoff`` gathers them in one folder with their checksums.
 
 =========  ==============================================================
 View       Contents
@@ -167,4 +168,16 @@ high.
 Every flip-flop is a mux-D scan flip-flop with an inverted output (SDFH,
 QN only), so every stage of a chain inverts. The pattern generator must
 take the inversion into account. The stitched netlist gives the order and
-length of each chain.
+length of each chain. In the layout of run R-11 the chains have the lengths
+given in the following table.
+
+==============================  ===========  ===================
+Chains                          Flip-flops   ``scan_out``
+==============================  ===========  ===================
+0, 1, 3, 6, 7, 8, 10, 12 to 15  2,223        inverted
+2, 4, 5, 9, 11                  2,224        true
+16                              86           true
+==============================  ===========  ===================
+
+A layout change can move flip-flops between the shares of chains 0 to 15,
+so the lengths must be read again from each delivered netlist.
