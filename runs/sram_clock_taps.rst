@@ -98,3 +98,13 @@ The DRC markers are of the same 13 rules as in R-09, which the check does
 not judge. The IR figures rest on the feed points of the integration
 notes, one every 40 um along every M7 strap, and the SRAM power on the
 1.6 mW of the specification.
+
+Run R-14 repeated the top's whole run on the same layout once the record
+row was removed. It ended in sign-off, with the figures of R-13 compared
+against runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS jdd_top: 30 passed; not applicable: frozen, antenna,
+         rebuilt, faults

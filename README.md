@@ -18,10 +18,9 @@ centre band, and the pins on their edges. It is drawn by `make picture`.
 
 ## Status
 
-The tile is signed off: its whole run (R-12) ends in SIGNOFF PASS. The
-top's whole run (R-13) passed every check but its record row, as set out
-below. What is still open stands in [signoff/pending](signoff/pending) with
-its figures.
+Both levels are signed off: the tile's whole run (R-12) and the top's
+(R-14) end in SIGNOFF PASS, and [signoff/pending](signoff/pending) is
+empty.
 
 Closed:
 
@@ -34,14 +33,13 @@ Closed:
   project's scan shift simulation on the final netlists.
 - The tile's whole sign-off run R-12: SIGNOFF PASS, setup +13.4 ps at SS,
   hold +11.4 ps at FF.
-- The top's whole sign-off run R-13 on the layout R-11: lock, size,
-  structure, design, equiv, bench, rtl, gatesim, coverage, placement,
-  mutants, power, grid, crossings, LVS, DRC, IR (fed at the 40 um points
-  of the integration notes), macros, electrical, parasitics, slack and
-  corners passed.
-  Its record check failed only on the pending row for the record, which
-  had nothing left under it and is removed. Setup +14.4 ps at SS, hold
-  +10.1 ps at FF, IR 0.77% (VDD) and 0.63% (VSS), power 56.7 mW.
+- The top's whole sign-off run R-13 on the layout R-11 passed every
+  judged check but record, which failed only on its pending row with
+  nothing left under it. With the row removed, the repeat run R-14 ends
+  in SIGNOFF PASS: setup +14.4 ps at SS, hold +10.1 ps at FF, IR 0.77%
+  (VDD) and 0.63% (VSS) fed at the 40 um points of the integration notes,
+  power 56.7 mW. The DRC check leaves 141,359 markers in 13 rules that
+  stock blocks break too unjudged.
 - The project's own checks: floorplan, scan shift at both levels, the
   four-state reset check, flat timing of both levels in every mode and
   corner, the three path groups, skew, SLVT share, outline ratio and the
@@ -72,8 +70,8 @@ commit changes a stage's inputs. Runs are those of the table in
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV | 889 ps | tile +13.4 ps, top +14.4 ps setup slack | R-12, R-13 sign-off |
-| Hold at FF | 0 ps | tile +11.4 ps, top +10.1 ps | R-12, R-13 sign-off |
+| Core clock, SS 0.63 V 100 C, OCV | 889 ps | tile +13.4 ps, top +14.4 ps setup slack | R-12, R-14 sign-off |
+| Hold at FF | 0 ps | tile +11.4 ps, top +10.1 ps | R-12, R-14 sign-off |
 | Flat timing across both levels | positive | setup +4.4 ps (SS), hold +10.2 ps (FF) | `make timing-flat`, R-11 |
 | Throughput | at most 22 cycles per quad | 20.771 | workload run |
 | Skew in the core domain, flat | 100 ps | 48.7 ps (SS), 39.1 ps (FF) over 35,587 sinks | `make timing-flat`, R-11 |
