@@ -46,7 +46,14 @@ global_route -start_incremental
 repair_design
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
+# Hold repair otherwise takes setup slack down to zero. Where a stage sets
+# HOLD_SETUP_MARGIN it keeps that much, so that hold buffers stay off the
+# paths that bind setup.
+set hold_setup_margin 0
+if {[info exists ::env(HOLD_SETUP_MARGIN)]} {
+  set hold_setup_margin $::env(HOLD_SETUP_MARGIN)
+}
+repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN) -setup_margin $hold_setup_margin
 
 # Setup repair can hang the scan enable's pins on a far buffer. The timer
 # gives a net under case analysis no slew, so the enable is freed while the
