@@ -40,7 +40,7 @@ SIGNOFF_CHECKS   := check-tile-floorplan check-top-floorplan equivalence-tile \
 # Both levels to GDS, with the views that the top and the chip read
 signoff-build:
 	@$(MAKE) --no-print-directory tile-gds tile-abstract
-	@$(MAKE) --no-print-directory top-report top-gds top-views
+	@$(MAKE) --no-print-directory top-report top-gds top-views views
 
 # Every check runs, and the target fails after the last one if any failed.
 signoff-checks:
