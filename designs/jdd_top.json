@@ -59,8 +59,8 @@
       "+test=workload",
       "+test=stalls,run_enable +seed=2",
       "+test=end_of_stream,reset_apb,reset_core +seed=3",
-      "+test=reset_both +seed=4",
-      "+test=apb,parameters,pass_through,first_access +seed=5"
+      "+test=reset_both,tile_boundary +seed=4",
+      "+test=apb,parameters,black_level,pass_through,first_access +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -429,65 +429,35 @@ position of every layer, because neither end is visible at a port.
 Clocks, resets and modes
 ========================
 
+The clocks, modes and resets as the ports see them, with the minimum reset
+lengths and the transfers around a reset, are given in the Horley-JDD
+Interface, Sections "Clocks and modes" and "Resets". This section covers
+how the design meets them.
+
 Clocks
 ------
 
-``clk`` (889 ps) clocks everything except the APB slave. ``pclk`` (10 ns)
-clocks the APB slave and is asynchronous to ``clk``. The only crossing is
-the APB bridge. Its request and acknowledge cross through two-stage
-synchronizers, and address, data and response are held stable while the
-handshake signal that qualifies them is up.
+``clk`` clocks everything except the APB slave, which runs on ``pclk``. The
+only crossing is the APB bridge. Its request and acknowledge cross through
+two-stage synchronizers, and address, data and response are held stable
+while the handshake signal that qualifies them is up.
 
 Resets
 ------
 
-``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
-asynchronous inputs. Each passes through a ``reset_synchronizer`` (two
+``rst_n`` and ``presetn`` each pass through a ``reset_synchronizer`` (two
 stages) to a synchronous reset, because no ASAP7 scan flip-flop has an
 asynchronous reset. ``rst_n`` also has a two-stage copy in the ``pclk``
-domain, which tells the bridge that the core is in reset. The core domain is
-in reset from the second or third ``clk`` edge after ``rst_n`` falls to the
-second or third edge after it rises.
+domain, which tells the bridge that the core is in reset. The bridge then
+refuses new accesses and gives PSLVERR to a request that the core has not
+acknowledged. The core's read data and error response registers have no
+reset and change only when the core accepts a new request, so a reset never
+clears read data that the bridge may still take with OKAY. While the APB
+domain is in reset the bridge drops its request, so the core drops its
+acknowledge. The tiles and the pass-through have no reset.
 
-While the core domain is in reset:
-
-* ``quad_ready`` and ``rgb_valid`` are low, and every buffer is free.
-* The registers return to their reset values. The weight memory keeps its
-  contents.
-* A new APB access completes with PSLVERR and has no effect.
-* The tiles and the pass-through keep running; the tiles have no reset and
-  the pass-through needs none.
-
-An APB access whose request was already up when ``rst_n`` fell may complete
-with OKAY or PSLVERR, and its write may land. Its read data is never cleared
-by the reset: the core's read data and error response registers have no
-reset and change only when the core accepts a new request. PSLVERR continues
-for up to 3 ``pclk`` cycles after ``rst_n`` rises.
-
-While the APB domain is in reset, ``pready`` is low and the bridge drops its
-request, so the core drops its acknowledge. An access found with ``psel`` and
-``penable`` high when the reset ends runs as a new access.
-
-Minimum reset lengths
----------------------
-
-``rst_n`` must stay low for at least 64 ``clk`` cycles and at least 4
-``pclk`` cycles. The ``pclk`` side needs up to 3 edges for its synchronizer
-to show the reset and one more for the bridge to complete an access and
-drop its request, so that the core never leaves reset with a stale request
-up. The ``clk`` side needs 3 edges to enter reset and one to act. It also
-must outlast the longest write pipeline, the 16-edge handoff, so that no
-SRAM write of the old tile can follow the release. That need is about 23
-cycles with the release synchronizer, and 64 covers it about three times over.
-
-``presetn`` must stay low for at least 4 ``pclk`` cycles: 3 edges for its
-synchronizer and one for the bridge to clear its request.
-
-Modes
------
-
-There are two modes. ``func`` is functional operation. ``shift`` is scan
-shift with ``scan_en`` high and both clocks at 10 ns from the tester.
+Scan
+----
 
 Every flip-flop is a mux-D scan flip-flop (SDFH, output QN only, so chains
 invert). Each tile has one chain. The top has 17 chains: chain ``k`` (0 to
@@ -504,12 +474,9 @@ SRAM's clock (by its chip enable, in the ``sram_256x128`` wrapper).
 Pass-through
 ------------
 
-The pass-through has no reset. ``pass_out_valid`` equals ``pass_in_valid``
-two ``clk`` cycles earlier whenever ``clk`` runs in mode ``func``, in
-reset or not.
-``pass_out_data`` is defined only while ``pass_out_valid`` is high, and then
-equals ``pass_in_data`` two cycles earlier. Each data stage is clock-gated by
-the valid that accompanies its input.
+The pass-through's port rules are given in the Horley-JDD Interface,
+Section "Pass-through". Each data stage is clock-gated by the valid that
+accompanies its input.
 
 Floorplan
 =========
@@ -736,31 +703,42 @@ Run                Checks
                    throughput figure and gives the activity for power.
 ``stalls``         Random stalls on ``quad_valid`` and ``rgb_ready``. Output
                    in order, and ``rgb_valid`` and ``rgb_data`` held until
-                   the word is taken.
+                   the word is taken. STATUS and TILE_COUNT read back to
+                   back while the buffers change state.
 ``end_of_stream``  The input stops after the last tile. Every output quad of
                    every tile arrives, and no buffer drains before it holds
-                   RGB.
+                   RGB. STATUS and TILE_COUNT read back to back through
+                   the tile.
 ``apb``            Every register written and read back, weight commit and
                    fetch, and each PSLVERR case of the Horley-JDD Interface,
                    a commit while busy among them.
-``reset_core``     ``rst_n`` alone in mid-traffic. Ports and registers as in
-                   Section 9.2, the weight memory kept and the pass-through
-                   unbroken.
+``reset_core``     ``rst_n`` alone in mid-traffic. Ports and registers as the
+                   Horley-JDD Interface gives them under "Resets", accesses
+                   in reset refused at once, the weight memory kept and the
+                   pass-through unbroken.
 ``reset_apb``      ``presetn`` alone in mid-traffic. ``pready`` low in reset,
                    and the quad and RGB streams unaffected.
 ``reset_both``     Both resets at their minimum lengths from a random start
-                   state, with ``rst_n`` in every cycle of an APB read and of
-                   a write. Each access completes as Section 9.2 allows, and
-                   no read returns cleared data with OKAY.
+                   state, then ``rst_n`` in every ``pclk`` cycle of an APB
+                   read and of a commit, and ``presetn`` before and after
+                   the rising edge of every cycle of a read and of a write.
+                   Each access ends as the interface allows.
 ``first_access``   An APB access in the first ``pclk`` cycle after each
                    reset ends.
 ``pass_through``   Random valid and data, with ``rst_n`` pulsed in
                    mid-traffic and held low. ``pass_out_valid`` follows in
                    every cycle and ``pass_out_data`` while it is high.
 ``run_enable``     The run enable cleared after 300 of a tile's 960 quads.
-                   The partial tile is discarded, full tiles finish, the
-                   engine becomes idle and takes a commit, and the tiles
-                   after the run enable is set again are correct.
+                   The partial tile is discarded and full tiles finish. The
+                   run enable is set again while the finished tile drains,
+                   the next tile is correct, and the idle engine takes a
+                   commit.
+``tile_boundary``  The run enable cleared with a tile's last quad offered
+                   at points swept around the CONTROL write. Each tile is
+                   kept or discarded as the interface allows.
+``black_level``    Black-level writes while a tile streams through an
+                   identity network. Each output quad shows which level its
+                   input quad met.
 ``parameters``     A network in which every position of a layer holds the
                    same values, with the expected output formed from the
                    requantizer rules of Section 2. Probes each channel's
@@ -768,9 +746,9 @@ Run                Checks
                    4's unused channels.
 =================  ==========================================================
 
-The scenarios run in five combined runs, to stay within the bench's time:
-``workload``; ``stalls,run_enable``; ``end_of_stream,reset_apb,reset_core``;
-``reset_both``; and ``apb,parameters,pass_through,first_access``.
+The scenarios run in five combined runs, to stay within the bench's time,
+which the Horley-JDD Interface lists under "Checks". Every run also checks
+the wait states of each APB access.
 
 The assertion in ``layer_sequencer`` checks the handoff limit in every run.
 
