@@ -1,0 +1,58 @@
+# Working on Horley-JDD
+
+This note is for engineers who build, change or sign off the macro. The
+design and its targets are in the [README](README.md), the tools and the
+stage each one runs in [tools/README.rst](tools/README.rst).
+
+## Build folder
+
+Every result goes to `build/`, which is never committed. Make it a link to
+a folder outside the checkout, so that a new checkout or a clean clone can
+reuse or drop it at will:
+
+```sh
+mkdir -p /var/cache/horley-jdd/build
+ln -sfn /var/cache/horley-jdd/build build
+```
+
+For a clean rebuild, point the link at a new, empty folder. A full build of
+both levels needs about 4 GB there.
+
+## Stages
+
+Each stage of each level saves its database under `build/<level>/` with a
+stamp that holds a hash of its inputs' content and settings. A stage is
+redone when that content changes, never because of a file date, so a fresh
+checkout over an existing build folder rebuilds nothing. Threads are pinned
+(8 for synthesis and layout, 4 for flat timing and simulation, 8 for a
+sign-off run), and a stage run again at the same count gives the same
+result.
+
+| Target | Result |
+|---|---|
+| `make tile-gds`, `make tile-abstract` | routed tile, its GDS, LEF and Liberty at SS, TT and FF |
+| `make top-gds`, `make top-views` | routed top with the tiles merged, its LEF and Liberty at SS and FF |
+| `make views` | the committed views rebuilt in `build/views/` |
+| `make signoff-build` | all of the above |
+| `make signoff-checks` | the project's own checks, listed in `scripts/signoff.mk` |
+| `make signoff` | build, own checks, then one whole sign-off run a level, recorded |
+| `make signoff RELEASE=1` | the same, with the whole runs made release runs |
+| `make handoff` | the hand-off set in `build/handoff/` |
+| `make picture`, `make picture-tile` | the layout pictures in `doc/images/` |
+| `make ci` | the integration test that CI runs |
+
+## After a layout change
+
+- Run `make views-update` and commit `views/`, since sign-off compares the
+  committed LEF and Liberty with each rebuild.
+- Run `make power-sources` if the top's straps moved, and commit
+  `signoff/jdd_top.sources.toml`.
+- Redraw the pictures, and record the run in `runs/` with its commit.
+
+## Sign-off
+
+The `signoff` command judges each level against the locked limits in
+`signoff/*.limits.toml`, which are never edited. Only one whole run goes at
+a time, and every partial run gets its own `--out` folder. What is not met
+goes into `signoff/pending` with its figure and reason, and the README says
+which level is then not signed off.
