@@ -5,8 +5,6 @@
 
 SIGNOFF_RUN      := signoff run
 SIGNOFF_JOBS     ?= 8
-# RELEASE=1 makes each whole run a release run, which adds the release bars.
-SIGNOFF_FLAGS    := --record $(if $(filter 1,$(RELEASE)),--release)
 SOURCES_SCRIPT   := scripts/power_sources.py
 SOURCES_FILE     := signoff/jdd_top.sources.toml
 
@@ -38,7 +36,7 @@ SIGNOFF_CHECKS   := check-tile-floorplan check-top-floorplan equivalence-tile \
                     top-shift top-shift-broken top-shift-swapped top-shift-moved \
                     timing-flat timing-targets timing-cases power-sources-check
 
-.PHONY: signoff-build signoff-checks signoff
+.PHONY: signoff-build signoff-checks signoff signoff-release
 
 # Both levels to GDS, with the views that the top and the chip read
 signoff-build:
@@ -56,12 +54,22 @@ signoff-checks:
 	echo "own checks: all $(words $(SIGNOFF_CHECKS)) passed"
 
 # One whole sign-off run at a time, the tile first, each recorded in
-# runs/signoff.csv. make signoff RELEASE=1 gives the release runs.
+# runs/signoff.csv.
 signoff: signoff-build
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	for level in jdd_tile jdd_top; do \
 	  echo "== signoff $$level"; \
-	  $(SIGNOFF_RUN) signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	  $(SIGNOFF_RUN) signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	done; \
+	exit $$status
+
+# The release runs follow make signoff and its record, since a release run
+# compares its figures with the record and can't write it.
+signoff-release:
+	@status=0; \
+	for level in jdd_tile jdd_top; do \
+	  echo "== release $$level"; \
+	  $(SIGNOFF_RUN) signoff/$$level.toml -j $(SIGNOFF_JOBS) --release || status=1; \
 	done; \
 	exit $$status

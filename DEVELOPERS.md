@@ -36,7 +36,7 @@ result.
 | `make signoff-build` | all of the above |
 | `make signoff-checks` | the project's own checks, listed in `scripts/signoff.mk` |
 | `make signoff` | build, own checks, then one whole sign-off run a level, recorded |
-| `make signoff RELEASE=1` | the same, with the whole runs made release runs |
+| `make signoff-release` | after `make signoff`, one release run a level |
 | `make handoff` | the hand-off set in `build/handoff/` |
 | `make picture`, `make picture-tile` | the layout pictures in `doc/images/` |
 | `make ci` | the integration test that CI runs |
