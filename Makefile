@@ -669,19 +669,33 @@ include scripts/scan.mk
 # Layout picture
 # -----------------------------------------------------------------------------
 
-# The picture in the README is generated from the top's layout of this stage
-# by flow/picture.tcl, and committed.
-PICTURE_STAGE ?= final
+# The pictures in the documents are drawn by flow/picture.tcl from each
+# level's layout of this stage, with the marks of flow/picture_<level>.tcl,
+# and committed. The DEF is copied first, so that a rebuild during the
+# drawing cannot change it under the reader. The drawing's anti-aliased cell
+# outlines take over 600 kB as a true-colour PNG, so it is stored with a
+# palette of 32 colours.
+PICTURE_STAGE  ?= final
+PICTURE_DIR    := $(BUILD)/docs
+PICTURE_WIDTH  := 1600
+picture.top.lef  = $(TECH_LEF) $(SC_LEF) $(top.MACRO_LEF)
+picture.tile.lef = $(TECH_LEF) $(SC_LEF)
 
-.PHONY: picture
+.PHONY: picture picture-tile
 picture: doc/images/jdd_top.png
+picture-tile: doc/images/jdd_tile.png
 
-doc/images/jdd_top.png: $(BUILD)/top/$(PICTURE_STAGE).def flow/picture.tcl
-	@mkdir -p $(@D)
-	env QT_QPA_PLATFORM=offscreen \
-	    PICTURE_LEFS='$(TECH_LEF) $(SC_LEF) $(top.MACRO_LEF)' \
-	    PICTURE_DEF=$< \
-	    PICTURE_WIDTH=1200 \
-	    PICTURE_FILE=$@ \
-	    openroad -exit -no_splash flow/picture.tcl > $(BUILD)/top/picture.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/top/picture.log; exit 1; }
+doc/images/jdd_%.png: $(BUILD)/$$*/$(PICTURE_STAGE).def flow/picture.tcl flow/picture_$$*.tcl
+	@mkdir -p $(@D) $(PICTURE_DIR)
+	@cp $< $(PICTURE_DIR)/$*_picture.def
+	@env QT_QPA_PLATFORM=offscreen \
+	    PICTURE_LEFS='$(picture.$*.lef)' \
+	    PICTURE_DEF=$(PICTURE_DIR)/$*_picture.def \
+	    PICTURE_MARKS=flow/picture_$*.tcl \
+	    PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    PICTURE_FILE=$(PICTURE_DIR)/$*_picture.png \
+	    openroad -threads 2 -exit -no_splash flow/picture.tcl $(call run_stage,$(PICTURE_DIR)/picture_$*.log)
+	@magick -limit thread 2 $(PICTURE_DIR)/$*_picture.png -dither None -colors 32 PNG8:$@
+	@rm -f $(PICTURE_DIR)/$*_picture.def $(PICTURE_DIR)/$*_picture.png
+	@grep -h '^Picture' $(PICTURE_DIR)/picture_$*.log
+	@ls -l $@
