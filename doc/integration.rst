@@ -14,162 +14,240 @@ Macro
 
 Horley-JDD is delivered as one hard macro, ``jdd_top``, on ASAP7. It runs
 its core at 1.125 GHz and contains 16 copies of the hardened tile
-``jdd_tile`` and 14 SRAMs of 256 x 128 bits. The outline is about
-965 x 241 um and is fixed at RTL freeze. The LEF gives the final size. An
-ISP that covers a 12 MP sensor at 30 fps uses two macros.
+``jdd_tile`` and 14 SRAMs of 256 x 128 bits. An ISP that covers a 12 MP
+sensor at 30 fps uses two macros.
 
-The function, the ports and the registers are specified in the Horley-JDD
-Engine Specification and the Horley-JDD Interface. These notes cover what
-the chip must provide around the macro.
+The function is specified in the Horley-JDD Engine Specification, and the
+ports, registers, transfers and resets in the Horley-JDD Interface. These
+notes give what the chip must provide around the macro and what the
+delivered views rest on. Every figure names the run that made it, from the
+Implementation Runs table.
 
 Deliverables
 ============
 
-The build produces the following views of the macro from a clean checkout,
-and ``make handoff`` gathers them in one folder with their checksums.
+``make handoff`` gathers the views of the following table in one folder,
+with their checksums. The LEF and both Liberty views are also committed in
+``views/``, and sign-off compares them with each rebuild.
 
 =========  ==============================================================
 View       Contents
 =========  ==============================================================
-GDS        Full layout, with the tile and SRAM layouts merged in
-LEF        Outline, pins, obstructions on M1 to M7, supply pins on the
-           M7 straps
-Liberty    Timing and power at SS (0.63 V, 100 C) and at FF (0.77 V, 0 C)
+GDS        Full layout with the tile layouts merged in. The 14 SRAM
+           cells are empty (Section 11).
+LEF        Outline, signal pins, obstructions on M1 to M7 and on the
+           threshold-voltage layers, supply pins on the M7 straps
+Liberty    Timing of mode ``func`` at SS (0.63 V, 100 C) and at FF
+           (0.77 V, 0 C), without power
 Netlist    Verilog of the routed top and tile, with the scan chains
            stitched
-SPEF       Extracted parasitics of the routed top and tile
+SPEF       Extracted parasitics of the routed top and tile, one set that
+           serves both corners
 SDC        Port constraints of the modes ``func`` and ``shift``
 =========  ==============================================================
 
-The kit's SRAM model has a typical corner only (0.7 V, 25 C). Both Liberty
-views take the SRAM arcs from it, so the timing of paths through the SRAMs
-is an estimate at SS and at FF.
+Outline and pins
+================
 
-Pins
-====
+Outline
+-------
 
-The pins are grouped by interface on the edges given in the following
-table. Their exact positions and layers are in the LEF.
+The macro is a rectangle with its origin at the south-west corner. Two
+rows of eight tiles run along the north and south edges, and the band
+between them holds the SRAM row and the top's logic. The outline is fixed
+at RTL freeze, and its figures are given in the following table.
 
-==============  ===============================================  ==================  ==========
-Interface       Ports                                            Edge                Budget
-==============  ===============================================  ==================  ==========
-Quad input      ``quad_valid``, ``quad_ready``,                  West, band          400 ps
-                ``quad_data[47:0]``
-RGB output      ``rgb_valid``, ``rgb_ready``,                    East, band          355 ps
-                ``rgb_data[119:0]``
-Pass-through    ``pass_in_valid``, ``pass_in_data[383:0]``       West, mid height    445 ps
-Pass-through    ``pass_out_valid``, ``pass_out_data[383:0]``     East, mid height    445 ps
-APB3            ``pclk``, ``presetn``, ``psel``, ``penable``,    North               4 ns
-                ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``,
-                ``prdata[31:0]``, ``pready``, ``pslverr``
-Core            ``clk``, ``rst_n``                               North, centre
-Test            ``scan_en``, ``scan_in[16:0]``,                  North               4 ns in
-                ``scan_out[16:0]``                                                   ``shift``
-==============  ===============================================  ==================  ==========
+==========================  ==========================  ===================
+Figure                      Value                       Source
+==========================  ==========================  ===================
+Size                        853.2 x 214.92 um           LEF, R-14
+Area                        183,369.7 um2               R-14
+Aspect ratio                3.97:1                      R-14
+Band between the tile rows  153.36 um                   R-05
+Layers used                 M1 to M7                    R-14
+==========================  ==========================  ===================
 
-A budget is the part of the clock period that belongs to the chip, in and
-out. An input must reach its pin no later than the budget after the clock
-edge, and an output leaves the budget for the chip's wire and capture
-register before the next edge. Budgets count from the mean clock arrival at
-the macro's registers, and the Liberty views give the macro's clock
-insertion delay, which the chip's clock tree balances against its own
-registers. In ``shift`` every port has 4 ns in and out. The views assume a
-BUFx4_ASAP7_75t_L driver on every input and a 5 fF load on every output.
+The LEF gives no symmetry, and the macro was analysed in R0 only. Its
+supply straps run north to south on M7 and take the chip's M8 straps
+across them (Section 5), so it must not be turned by 90 degrees. A mirror
+image keeps that crossing, but it moves pin groups to the opposite
+edge and has not been analysed.
 
-The pass-through bus enters on the west edge and leaves on the east edge
-at the same height, so that the classic demosaic path can run straight
-through the macro. It has exactly two register stages on ``clk``.
+Pin map
+-------
 
-Clocks and resets
-=================
+Every pin is a rectangle on the outline, 0.24 um deep. The pin groups lie
+on the edges and layers given in the following table, with positions
+along the edge in um from the origin. The LEF gives each pin's position.
 
-The macro has two clocks, given in the following table.
+============  ===============================================  =====  =====  =====================  ======
+Group         Ports                                            Layer  Edge   Span (um)              Pitch
+============  ===============================================  =====  =====  =====================  ======
+Quad input    ``quad_valid``, ``quad_ready``,                  M4     West   y 134.064 to 143.448   0.192
+              ``quad_data[47:0]``
+RGB output    ``rgb_valid``, ``rgb_ready``,                    M4     East   y 134.064 to 157.272   0.192
+              ``rgb_data[119:0]``
+Pass-through  ``pass_in_valid``, ``pass_in_data[383:0]``       M6     West   y 82.880 to 132.064    0.128
+Pass-through  ``pass_out_valid``, ``pass_out_data[383:0]``     M6     East   y 82.880 to 132.064    0.128
+APB, core     APB3 ports, ``pclk``, ``presetn``, ``clk``,      M7     North  x 416.768 to 433.504   0.192
+              ``rst_n``, ``scan_en``, ``scan_in[16]``,
+              ``scan_out[16]``
+Scan          ``scan_in[15:0]``, ``scan_out[15:0]``            M7     North  x 51.136 to 802.080
+============  ===============================================  =====  =====  =====================  ======
 
-=========  ===========  ===========  ===========================================
-Clock      ``func``     ``shift``    Domain
-=========  ===========  ===========  ===========================================
-``clk``    889 ps       10 ns        Core and pass-through
-``pclk``   10 ns        10 ns        APB slave, asynchronous to ``clk``
-=========  ===========  ===========  ===========================================
-
-Both resets are active low and asynchronous. They may be asserted and
-released at any time, because each passes through a synchronizer inside
-the macro. Their minimum lengths are given in the following table, and
-both clocks must run during ``rst_n``.
-
-=============  ==================================================
-Reset          Minimum length
-=============  ==================================================
-``rst_n``      64 ``clk`` cycles and 4 ``pclk`` cycles
-``presetn``    4 ``pclk`` cycles
-=============  ==================================================
-
-During ``rst_n``, ``quad_ready`` and ``rgb_valid`` are low and every new
-APB access completes with PSLVERR, which continues for up to 3 ``pclk``
-cycles after ``rst_n`` rises. The weight memory keeps its contents. During
-``presetn``, ``pready`` is low. The pass-through keeps running in either
-reset as long as ``clk`` runs, and a reset of the engine never loses a
-pass-through beat.
-
-After power-up the weight memory holds unknown data. Software writes the
-weights, the requantizer parameters and the black levels while the run
-enable is clear (its reset value), and then sets the run enable.
-
-Power
-=====
-
-The macro has one supply (VDD and VSS), which the chip feeds from its own
-M8 straps onto the macro's M7 straps. The M7 straps are the macro's supply
-pins in the LEF. The chip must provide the following over the macro:
-
-* A VDD strap and a VSS strap on M8 every 40 um, each running east to
-  west across the whole width of the macro. Six or seven straps of each
-  net then cross its height.
-* Straps at least 1.0 um wide (half the layer's maximum of 2 um), which
-  leaves room for a via array onto each M7 strap.
-* V7 vias at every crossing of an M8 strap with an M7 strap of the same
-  net.
-
-The pitch follows from the macro's M7 straps. The drop along an M7 strap
-between two feed points grows with the square of their spacing. At 40 um
-it stays a small part of the top's 2% share, and at 80 um it would be four
-times as large. The position of the straps is free, since a shift moves
-the feed points without changing their spacing.
-
-The macro's IR analysis feeds each rail at source points on its M7 straps
-every 40 um, where the M8 straps cross them. The static drop from those
-points to any cell is at most 3% of the supply per rail, shared as 1% in
-the tile and 2% in the top. Any drop in the chip's grid above M7 adds to
-it and belongs to the chip's own budget.
-
-Each SRAM counts at 1.6 mW in the macro's power figures, which sign-off
-adds to the SRAM's Liberty power. The SRAM figures rest on a typical-only
-model and are estimates.
+Each ``pass_out_data`` bit leaves at the height at which its
+``pass_in_data`` bit enters, so that the classic demosaic path can run
+straight through the macro on two register stages. The pins of scan chain
+``k`` (0 to 15) lie as a pair above the tile column of tile ``k``.
 
 Keep-outs
 =========
 
-Within the outline, M1 to M7 belong to the macro. The chip places no cell
-and routes no wire there on those layers. M8 and above are free for the
-chip's signals and grid, apart from the straps that the Power section asks
-for.
+The LEF obstructs M1 to M7 and the threshold-voltage layers over the whole
+outline, so the chip places no cell and routes no wire there on those
+layers. M8 and above are free for the chip's signals and grid. The macro
+has no shape there (routing and supply top layer M7, no M8 wire in R-14),
+and the chip's only required use of M8 over it is the strap set of
+Section 5.
+
+The macro's own cells and tiles stand 2.16 um or more inside the outline,
+and each pin reaches the outline on its own layer. No check of the chip's
+cells or wires against the macro's edge has been run, so the chip's own
+halo rule applies.
+
+Supply
+======
+
+The macro has one supply (VDD and VSS). Its supply pins are 85 straps of
+each net on M7, 0.544 um wide and 10 um apart, running north to south from
+y = 2.151 to 212.769 um. The VDD straps are centred at x = 5.748 + 10k um
+and the VSS straps at x = 4.660 + 10k um, for k from 0 to 84.
+
+The chip feeds these straps from its own M8 straps, each of which runs east
+to west across the whole width of the macro, is at least 1.0 um wide (half
+the layer's maximum of 2 um) and has a V7 via array at every crossing with
+an M7 strap of its net. The macro's IR analysis assumes the strap positions
+of the following table and takes every crossing as an ideal source.
+
+=====  ===========================  ======  ===========================
+Net    M8 strap centres             Straps  Feed points on M7 (R-14)
+=====  ===========================  ======  ===========================
+VDD    y = 10 + 40j um, j = 0 to 5  6       510
+VSS    y = 30 + 40j um, j = 0 to 4  5       425
+=====  ===========================  ======  ===========================
+
+The static drop from those points to any cell is limited to 3% of the
+supply per rail, shared as 1% in the tile and 2% in the top. The IR
+results are given in the following table.
+
+.. refresh after rebuild
+
+=========================  ===========================  ======  ===========
+Part                       Drop                         Limit   Run
+=========================  ===========================  ======  ===========
+Top, from the M7 feeds     0.77% VDD, 0.63% VSS         2%      R-14
+Tile, from its M5 pins     0.073% VDD, 0.086% VSS       1%      R-12
+=========================  ===========================  ======  ===========
+
+The drop along an M7 strap between two feed points grows with the square
+of their spacing, so that part of the drop would be four times as large at
+a pitch of 80 um. Other strap positions at the same pitch move the feed
+points along the M7 straps and have not been analysed. The resistance of
+the chip's M8 straps and V7 vias lies outside the analysis and comes out of
+the chip's own share of the drop.
+
+Clocks and timing
+=================
+
+The clock periods, the port budgets and the drivers and loads that they
+assume are given in the Horley-JDD Interface, sections "Clocks and modes"
+and "Port timing". A budget counts from the mean clock arrival at the
+macro's registers.
+
+The Liberty views give the insertion delay from each clock pin to the
+registers as a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc.
+Their rising values at a clock transition of 0 ps, from the views of run
+R-15 (``views/`` at commit d3dfd70), and the mean arrival at the registers
+from sign-off's partial run on R-15 are given in the following table, in
+ps. The mean counts from the edge at the input of the driver that the
+constraints place on the clock pin.
+
+.. refresh after rebuild
+
+========  ======  ========  ========  ======================
+Clock     Corner  Earliest  Latest    Mean at the registers
+========  ======  ========  ========  ======================
+``clk``   SS      384.1     450.6     450.4
+``clk``   FF      237.0     283.1     282.2
+``pclk``  SS      46.0      50.6      66.9
+``pclk``  FF      29.7      33.1      39.9
+========  ======  ========  ========  ======================
+
+The chip's clock tree must clock its own registers on the macro's ports at
+the macro's mean arrival. The views of R-15 were timed in OpenSTA against
+the full budgets, zero minimum delays and the clock uncertainty of the
+constraints (27 ps for setup, 8 ps for hold), with no on-chip variation.
+The margins that this leaves for the chip's port registers to be clocked
+early or late against that mean, over both corners, are given in the
+following table.
+
+.. refresh after rebuild
+
+========  ========  ================================  ========  ================================
+Clock     Early     Bound by                          Late      Bound by
+========  ========  ================================  ========  ================================
+``clk``   41.7 ps   hold of ``pass_in_data`` at FF    62.0 ps   hold of ``scan_out`` at FF
+``pclk``  13.9 ps   hold of ``pwdata`` at FF          50.7 ps   hold of ``prdata`` at FF
+========  ========  ================================  ========  ================================
+
+Without the scan chain ends, which have no function in mode ``func``, the
+late margin of ``clk`` is 86.8 ps (hold of ``pass_out_data`` at FF). The
+chip's own timing of the views, with its derates, judges the ports.
+
+The views hold mode ``func`` only. Mode ``shift`` is timed by sign-off on
+the macro's netlist and parasitics, where every port has 4 ns (R-14).
+
+Resets
+======
+
+Both resets are active low and asynchronous, and each is synchronized
+inside the macro. The chip must hold them low for at least the lengths of
+the following table, with the clocks given there running.
+
+=============  ========================================  ==================
+Reset          Minimum length                            Clocks running
+=============  ========================================  ==================
+``rst_n``      64 ``clk`` cycles and 4 ``pclk`` cycles   ``clk``, ``pclk``
+``presetn``    4 ``pclk`` cycles                         ``pclk``
+=============  ========================================  ==================
+
+The two resets may be asserted and released in any order and with any
+overlap. At power-up the chip starts both clocks, holds both resets for
+their lengths and then releases them. The weight memory holds unknown data
+until software loads it. What each reset does to the ports, registers and
+transfers, and when the first transfer may follow, is given in the
+Horley-JDD Interface, section "Resets". In mode ``shift`` both resets are
+held high.
 
 Scan
 ====
 
-The macro has 17 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, which
-shift with ``scan_en`` high and both clocks at 100 MHz from the tester.
-Chains 0 to 15 each run through one tile and a share of the top's ``clk``
-flip-flops. Chain 16 holds the ``pclk`` flip-flops, so no chain crosses
-between the clock domains. Every clock gate is open while ``scan_en`` is
-high.
+The macro has 17 scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
+Chains 0 to 15 are clocked by ``clk``, and each runs through one tile and a
+share of the top's ``clk`` flip-flops. Chain 16 holds the ``pclk``
+flip-flops, so no chain crosses between the clock domains.
+
+For shift the tester drives ``scan_en`` high, holds both resets high and
+runs both clocks at 10 ns. Every clock gate is open while ``scan_en`` is
+high. In mode ``func`` the chip holds ``scan_en`` low. Inside the macro
+``scan_en`` reaches the flip-flops through a buffer tree.
 
 Every flip-flop is a mux-D scan flip-flop with an inverted output (SDFH,
-QN only), so every stage of a chain inverts. The pattern generator must
-take the inversion into account. The stitched netlist gives the order and
-length of each chain. In the layout of run R-11 the chains have the lengths
-given in the following table.
+QN only), so every stage of a chain inverts, and a chain of odd length
+returns its input inverted. The chains of the layout of run R-11, checked
+by ``make top-shift``, are given in the following table.
+
+.. refresh after rebuild
 
 ==============================  ===========  ===================
 Chains                          Flip-flops   ``scan_out``
@@ -179,5 +257,108 @@ Chains                          Flip-flops   ``scan_out``
 16                              86           true
 ==============================  ===========  ===================
 
-A layout change can move flip-flops between the shares of chains 0 to 15,
-so the lengths must be read again from each delivered netlist.
+Each tile holds 1,896 of a chain's flip-flops. A layout change can move
+top flip-flops between chains 0 to 15, so the order and length of each
+chain must be read from each delivered netlist.
+
+Power
+=====
+
+Run R-14 gave 56.7 mW for the macro at TT (0.7 V, 25 C). The activity comes
+from the top testbench's run ``test=workload``, between 152,364.8 ns and
+191,496.8 ns, where a quad is offered in every cycle and ``rgb_ready``
+stays high, with ``clk`` at 889 ps and ``pclk`` at 10 ns. That run has no cell delays,
+so glitch power is left out. The figure is made up as given in the
+following table.
+
+.. refresh after rebuild
+
+=========================================  ==========  ======
+Part                                       Power (mW)  Run
+=========================================  ==========  ======
+Top's clock tree                           4.01        R-14
+Top's sequential cells                     5.28        R-14
+Top's combinational cells                  2.28        R-14
+16 tiles at 1.259 mW each                  20.15       R-12
+14 SRAMs, Liberty power                    2.55        R-14
+14 SRAMs, 1.6 mW each added by sign-off    22.40       R-14
+Total                                      56.66       R-14
+=========================================  ==========  ======
+
+The tile's 1.259 mW comes from the same run and window, with tile (0, 0),
+whose group works in every layer, standing for all 16. Leakage accounts
+for 2.07 mW of the top's cells and SRAMs.
+
+Design rule markers
+===================
+
+Sign-off's DRC check of run R-14 passed with no judged violation. It ran
+the kit's 258 rules on 379 of the die's 1,892 windows, and it took each
+SRAM, which has no layout, as its LEF pins. It left 141,359 markers in 13
+rules that the kit's stock blocks break too, which it does not judge. They
+are given in the following table.
+
+.. refresh after rebuild
+
+==============  ===========================================  =======  ========
+Rule            Check                                        Markers  In tiles
+==============  ===========================================  =======  ========
+V4.M5.AUX.2     V4 as wide as the M5 wire across it          41,780   5,128
+V5.M6.AUX.2     V5 as wide as the M6 wire across it          31,898   781
+V6.M7.AUX.2     V6 as wide as the M7 wire across it          25,946   5,484
+V2.M3.AUX.2     V2 as wide as the M3 wire across it          18,741   2,561
+M1.S.2          M1 spacing beside a long edge                8,166    3,163
+LIG.S.4-5       LIG spacing between short edges              7,507    2,816
+M4.S.5          M4 parallel run on adjacent tracks           5,230    1,140
+M5.S.5          M5 parallel run on adjacent tracks           1,624    0
+GATE.S.1        Gate pitch                                   264      0
+M4.S.3          M4 tip-to-tip spacing                        80       9
+M4.S.4          M4 tip-to-tip notch                          48       9
+V0.S.1          V0 spacing                                   39       16
+LIG.LISD.S.7    LIG to LISD corner spacing                   36       0
+Total                                                        141,359  21,107
+==============  ===========================================  =======  ========
+
+The markers cover only the windows that the deck ran on. The chip's own
+DRC of the merged layout, with real SRAM layouts in place, decides on the
+whole macro.
+
+Estimates and the kit's SRAM
+============================
+
+The figures that rest on estimates are given in the following table.
+
+=================  ============================================================
+Figure             Rests on
+=================  ============================================================
+SRAM paths         The SRAM's typical-only view, which both Liberty views and
+                   sign-off read at every corner. The constraints give its arcs
+                   a derate of 10% against 5% elsewhere.
+Power (Section 9)  The SRAM's Liberty power plus the 1.6 mW of the
+                   specification, and activity without cell delays
+IR (Section 5)     The power above
+DRC and LVS        Nothing inside the SRAMs, which have no layout
+=================  ============================================================
+
+The flow reads the kit's ``fakeram_256x128`` LEF and NLDM Liberty from the
+ASAP7 platform. What these views hold and lack is given in the following
+table.
+
+=========  ==========================================  ==========================================
+View       Holds                                       Lacks
+=========  ==========================================  ==========================================
+LEF        A 16.72 x 84 um block with 267 signal pins  Any layout. The flow leaves the SRAM cells
+           on M4 along one long edge, VDD and VSS      empty in the GDS.
+           stripes on M4 across its width, and
+           obstructions on M1 to M4
+Liberty    One typical corner (0.7 V, 25 C), clock to  SS and FF corners, any dependence on slew
+           output 218 ps, setup and hold 50 ps on      or load in the delays and checks, and
+           every input, minimum period 157 ps,         supply pin attributes
+           1.345 pJ per clock transition, 0.013 pJ
+           per input transition and 128.9 uW of
+           leakage
+=========  ==========================================  ==========================================
+
+A chip that tapes out needs a memory of the same outline and pins with its
+own layout and views. The timing, power, IR drop and DRC of the macro must
+then be run again with it.
