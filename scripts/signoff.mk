@@ -30,7 +30,7 @@ power-sources-check: $(TOP_FINAL_DEF)
 # -----------------------------------------------------------------------------
 
 # The project's own checks, each of which has failed once on a bad input
-SIGNOFF_CHECKS   := check-tile-floorplan check-top-floorplan equivalence-tile \
+SIGNOFF_CHECKS   := check-tile-floorplan check-tile-final check-top-floorplan equivalence-tile \
                     reset-check reset-check-fault \
                     tile-shift tile-shift-broken tile-shift-swapped \
                     top-shift top-shift-broken top-shift-swapped top-shift-moved \
