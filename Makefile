@@ -661,6 +661,7 @@ handoff: $(HANDOFF_FILES)
 
 include scripts/checks.mk
 include tools/equivalence.mk
+include scripts/mutant_proofs.mk
 include tools/reset_check.mk
 include scripts/ci.mk
 include tools/timing.mk

@@ -227,35 +227,51 @@ table.
 Surviving Mutants
 =================
 
-Sign-off's mutants check at the top leaves three mutants alive in runs
-R-14, R-17 and R-19. Each is listed in the following table with its state.
+Sign-off's mutants check at the top leaves three mutants alive in runs R-14,
+R-17 and R-19. None of them is equivalent to the RTL at the ports of its own
+module, so each was judged in the context that drives it. Each mutant is a
+patch in ``tests/cases/mutants``, checked against the check's own mutated
+netlist. The result for each is given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 40 40 12
+   :widths: 8 46 46
 
    * - Mutant
-     - Change
-     - Reading
+     - Finding
      - State
    * - 26
-     - ``rtl/requantizer.sv`` line 217: bit 1 of a byte of ``data_next``
-       inverted
-     - The four slot loads of a word overwrite the inverted bit before it
-       is used.
-     - open
+     - ``rtl/requantizer.sv`` line 217. Bit 9 of the next write word is
+       inverted at every load of layers 1 to 3. A word takes four loads
+       before its result write, and layer 4 sets the bit at slot 0, so
+       every word reaches the SRAM correct while ``scan_en`` is low.
+     - Proved unobservable from reset by an induction proof of a miter of
+       the requantizer and its mutant behind the layer sequencer
+       (``make mutant-induction``), with the datapath registers as cut
+       points held equal and the reset synchronizers asserted at the start.
    * - 27
-     - ``rtl/layer_sequencer.sv`` line 373: ``previous_written`` inverted in
-       ``previous_written | result_last``
-     - The guard is redundant with ``result_last`` in every state that
-       reaches it.
-     - open
+     - ``rtl/layer_sequencer.sv`` line 373. The written flag toggles
+       outside PARAMETERS, so each layer's parameter load takes up to 7
+       cycles instead of 4 and a tile 12 cycles more (21,294 against 21,270
+       cycles for two tiles in steady state, 20.795 against 20.771 cycles
+       per quad).
+     - Observable, so the earlier reading that the guard is redundant was
+       wrong. An exact tile-period check of 10,635 cycles in the workload
+       run kills it on a copy of the bench; the committed bench does not
+       hold that check yet, so the mutant still survives sign-off.
    * - 99
-     - ``rtl/register_file.sv`` line 64: ``accept`` inverted as the load
-       condition of the command registers
-     - The command fields are held for two edges before the accept, so
-       loading them on the other edges gives the same value.
-     - open
+     - ``rtl/register_file.sv`` line 64. The command address is taken on
+       the edges that do not accept a request. The bridge changes the
+       address only with a new request, three ``pclk`` edges after the last
+       one ended, so the address is the same on both edges whenever
+       ``pclk`` is at least two ``clk`` periods.
+     - Proved unobservable from reset for ``pclk`` of at least two ``clk``
+       periods by an induction proof of a miter of the register file and
+       its mutant behind the APB bridge. With ``pclk`` as fast as ``clk``,
+       a short APB reset in the middle of a request makes it observable,
+       which the functional clocks exclude.
 
-None of the three is killed by a test or proved equivalent from reset, so
-each stays a listed weakness.
+The equivalence checker ends with no answer on 26 and 99 in their contexts
+(``make mutant-proofs`` fails), and refuses 27 with a difference at the
+weight memory's load pins in frame 136. ``make mutant-proofs-broken`` and
+``make mutant-induction-broken`` show both flows refusing killed mutants.

@@ -72,10 +72,14 @@ Open:
 - The plan's size estimates are missed: the tile has 8,017 cells against
   25,000 at the largest accepted `TILE_INPUT_CHANNELS` (4), and the top
   23,244 against 20,000. The function is neither padded nor cut.
-- Three top mutants survive sign-off's mutants check, judged unobservable
-  by reading but not proved: one inverted bit of the write data that the
-  four slot loads cancel, a redundant guard in the sequencer, and the
-  command registers' load condition.
+- Three top mutants survive sign-off's mutants check
+  ([doc/design_review.rst](doc/design_review.rst), "Surviving Mutants").
+  26 and 99 are proved unobservable from reset by induction proofs of
+  miters (`make mutant-induction`; 99 for `pclk` of at least two `clk`
+  periods), since the equivalence tool gives no answer on them
+  (`make mutant-proofs` fails). 27 is observable, as 12 cycles more per
+  tile, and is not yet killed: the exact tile-period check that kills it
+  is not in the committed bench.
 - A quad accepted at the port in the cycle in which the run enable is
   cleared may be discarded with the partial tile, even when it was the
   tile's last quad (`quad_ready` stays high for one cycle after the clear).
