@@ -227,8 +227,8 @@ table.
 Surviving Mutants
 =================
 
-Sign-off's mutants check at the top leaves three mutants alive in runs R-14,
-R-17 and R-19. None of them is equivalent to the RTL at the ports of its own
+Sign-off's mutants check at the top left three mutants alive in runs R-14,
+R-17 and R-19, and two (26 and 99) from run R-20 on. None of them is equivalent to the RTL at the ports of its own
 module, so each was judged in the context that drives it. Each mutant is a
 patch in ``tests/cases/mutants``, checked against the check's own mutated
 netlist. The result for each is given in the following table.
@@ -256,9 +256,9 @@ netlist. The result for each is given in the following table.
        cycles for two tiles in steady state, 20.795 against 20.771 cycles
        per quad).
      - Observable, so the earlier reading that the guard is redundant was
-       wrong. An exact tile-period check of 10,635 cycles in the workload
-       run kills it on a copy of the bench; the committed bench does not
-       hold that check yet, so the mutant still survives sign-off.
+       wrong. Killed from run R-20 on: the workload run requires the two
+       tiles in steady state to take exactly two tile periods of 10,635
+       cycles (``runs/mutant27.rst``).
    * - 99
      - ``rtl/register_file.sv`` line 64. The command address is taken on
        the edges that do not accept a request. The bridge changes the

@@ -223,6 +223,22 @@ the two active groups (192 bits a cycle, 48 cycles) in layer 1. The input
 (960 quads) and the output (512 quads) stream through the spare buffers at up
 to one quad a cycle, which takes 1,472 cycles, well inside one tile time.
 
+The budget counts every layer handoff in full. In the schedule the handoffs
+after layers 1 to 3 overlap the next layer's weight load, which takes at
+least 48 cycles, so only the handoff after layer 4 adds to the tile. A layer
+4 position has three slots, one fewer than the allocation of Section 8
+assumes, so its result write comes 14 edges after its read address loads,
+12 cycles after its last slot. The sequencer then starts the next tile in
+one cycle, from its idle state. With the next tile already full, as it is
+while the input keeps up, the tile period in steady state is
+
+.. code-block:: text
+
+   10,208 + 152 + 262 + 12 + 1 = 10,635 cycles
+
+which gives 20.77 cycles per output quad. The workload run measured exactly
+this period on the RTL (run R-20).
+
 Tile
 ====
 
@@ -755,7 +771,8 @@ The assertion in ``layer_sequencer`` checks the handoff limit in every run.
 The workload run prints the sustained throughput as
 ``FIGURE cycles_per_quad``. It counts the ``clk`` cycles from the first
 RGB word of the second tile to the first RGB word of the fourth and divides
-them by the 1,024 output quads in between. The figure must not exceed 22.
+them by the 1,024 output quads in between. The figure must not exceed 22,
+and the cycles counted must be exactly two tile periods (Section 4.1).
 
 The tile has a bench of its own (``jdd_tile_tb``), which compares every
 ``partial_sum`` with a sum formed in the bench. Its run ``random`` drives

@@ -11,9 +11,10 @@ Every run that decided something is listed in the following table, failed
 ones too. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 27 ps setup uncertainty, ideal clocks before the clock tree. Hold is at the
 slow corner unless the record says otherwise. Overflow and DRC count are
-given once the run reached global or detailed routing. Area is the standard
-cell area over the core area. SRAM timing rests on the typical-only model
-with a 10% derate, so every top-level slack is an estimate.
+given once the run reached global or detailed routing. Area is a cell area
+over the core area, and what it counts depends on the report that gave it.
+SRAM timing rests on the typical-only model with a 10% derate, so every
+top-level slack is an estimate.
 
 =====  ======  ==============  =========  ========  =========  ========  =====  ====================  ===============
 Run    Level   Stage reached   WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)            Record
@@ -37,7 +38,16 @@ R-16   tile    sign-off        +13.4      0         +11.4 FF   0         0      
 R-17   top     sign-off        +28.5      0         -53.6 TT   0         0      72,909 of 178,774     clean_rebuild
 R-18   tile    release         +13.4      0         +11.4 FF   0         0      1,613 of 2,701        clean_rebuild
 R-19   top     release         +28.5      0         +9.7 FF    0         0      72,909 of 178,774     clean_rebuild
+R-20   top     bench, mutants  n/a        n/a       n/a        n/a       n/a    n/a                   mutant27
 =====  ======  ==============  =========  ========  =========  ========  =====  ====================  ===============
 
-Run R-09's area counts the top's own cells (standard cells, buffers and
-taps) over the core, which holds the 16 tiles and 14 SRAMs as macros.
+The Area column is taken from two reports. At placement (R-01 to R-03,
+R-05 and R-07) it is the placement report's cell area, which counts every
+standard cell, buffer and tap and leaves out macros and fillers. From the
+routed runs on (R-04, R-08 and later) it is the stage summary's
+``cell_area_um2``, which counts every instance but fillers, macros
+included. At the tile the two agree, since the tile holds no macro. At the
+top the later figure holds the 16 tiles (45,301.1 um2 at 2,831.3 um2 each)
+and the 14 SRAMs (19,662.7 um2 at 1,404.5 um2 each), so of R-15's
+72,908.6 um2 the top's own cells take 7,944.8 um2. An earlier note said that
+R-09's figure counted the top's own cells alone, which was wrong.
