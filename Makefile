@@ -630,30 +630,48 @@ views-update: $(BUILT_VIEWS)
 	@echo "views: $(VIEWS_DIR)/ updated from the build"
 
 # -----------------------------------------------------------------------------
+# Release 1.1 ECO
+# -----------------------------------------------------------------------------
+
+include scripts/eco.mk
+include tools/eco_bench.mk
+include scripts/eco_bench.mk
+
+# -----------------------------------------------------------------------------
 # Hand-off set
 # -----------------------------------------------------------------------------
 
 # The hand-off set of the macro: layout with the tiles merged, abstract,
 # timing views, netlists and parasitics of both levels, and the constraints
 # of both modes. The kit has one set of extraction rules, so each level's
-# SPEF serves the slow and the fast corner alike.
+# SPEF serves the slow and the fast corner alike. Release 1.1 takes the top
+# from the ECO, and handoff-1.0 gathers the released set.
 HANDOFF_DIR     := $(BUILD)/handoff
-HANDOFF_FILES   := $(TOP_DIR)/final.gds $(BUILT_VIEWS) \
-                   $(TOP_DIR)/final.v $(TOP_DIR)/final.spef \
-                   $(BUILD)/tile/final.v $(BUILD)/tile/final.spef \
-                   constraints/jdd_top_func.sdc constraints/jdd_top_shift.sdc
+HANDOFF_1_0_DIR := $(BUILD)/handoff-1.0
+HANDOFF_SDC     := constraints/jdd_top_func.sdc constraints/jdd_top_shift.sdc
+HANDOFF_TILE    := $(BUILD)/tile/final.v $(BUILD)/tile/final.spef $(BUILT_VIEWS_DIR)/jdd_tile.lef
 
-handoff: $(HANDOFF_FILES)
-	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR)
-	@cp $(TOP_DIR)/final.gds    $(HANDOFF_DIR)/jdd_top.gds
-	@cp $(BUILT_VIEWS) constraints/jdd_top_func.sdc constraints/jdd_top_shift.sdc $(HANDOFF_DIR)/
-	@cp $(TOP_DIR)/final.v      $(HANDOFF_DIR)/jdd_top.v
-	@cp $(TOP_DIR)/final.spef   $(HANDOFF_DIR)/jdd_top.spef
-	@cp $(BUILD)/tile/final.v   $(HANDOFF_DIR)/jdd_tile.v
-	@cp $(BUILD)/tile/final.spef $(HANDOFF_DIR)/jdd_tile.spef
-	@cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
-	@ls -l $(HANDOFF_DIR)
+.PHONY: handoff-1.0
+
+# handoff_set DIR,TOP_LAYOUT_DIR,TOP_VIEWS: the set into DIR
+define handoff_set
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp $(2)/final.gds $(1)/jdd_top.gds
+	@cp $(3) $(BUILT_VIEWS_DIR)/jdd_tile.lef $(HANDOFF_SDC) $(1)/
+	@cp $(2)/final.v $(1)/jdd_top.v
+	@cp $(2)/final.spef $(1)/jdd_top.spef
+	@cp $(BUILD)/tile/final.v $(1)/jdd_tile.v
+	@cp $(BUILD)/tile/final.spef $(1)/jdd_tile.spef
+	@cd $(1) && sha256sum * > SHA256SUMS
+	@ls -l $(1)
+endef
+
+handoff: $(ECO_DIR)/final.gds $(ECO_VIEWS) $(HANDOFF_TILE) $(HANDOFF_SDC)
+	$(call handoff_set,$(HANDOFF_DIR),$(ECO_DIR),$(ECO_VIEWS))
+
+handoff-1.0: $(TOP_DIR)/final.gds $(BUILT_VIEWS) $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(HANDOFF_TILE) $(HANDOFF_SDC)
+	$(call handoff_set,$(HANDOFF_1_0_DIR),$(TOP_DIR),$(filter $(BUILT_VIEWS_DIR)/jdd_top%,$(BUILT_VIEWS)))
 
 # -----------------------------------------------------------------------------
 # Checks and continuous integration

@@ -5,13 +5,14 @@
 
 SIGNOFF          := signoff
 CI_CHECKS        ?= lock,design,bench,coverage,mutants
+CI_ECO_CHECKS    ?= lock,design,bench,mutants
 
 .PHONY: ci ci-model ci-floorplan-cases ci-function-tile ci-function-top
-.PHONY: ci-tile-flow ci-early-tile ci-early-top
+.PHONY: ci-tile-flow ci-early-tile ci-early-top ci-function-eco ci-liberty-cases
 
 ci: ci-model ci-floorplan-cases reset-check reset-check-fault \
     ci-tile-flow ci-early-tile ci-early-top \
-    ci-function-tile ci-function-top
+    ci-function-tile ci-function-top ci-liberty-cases ci-function-eco
 	@echo "ci: every step passed"
 
 # -----------------------------------------------------------------------------
@@ -23,8 +24,11 @@ ci-model:
 
 ci-floorplan-cases: check-floorplan-cases
 
+ci-liberty-cases:
+	$(PYTHON) -m pytest -q $(LIBERTY_TESTS) -k 'not built'
+
 # -----------------------------------------------------------------------------
-# Bench, coverage, mutants and lock at both levels
+# Bench, coverage, mutants and lock at both levels and on the ECO top
 # -----------------------------------------------------------------------------
 
 ci-function-tile:
@@ -32,6 +36,10 @@ ci-function-tile:
 
 ci-function-top:
 	$(SIGNOFF) run signoff/jdd_top.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_top
+
+# The ECO top's description names the patched copy of the sources.
+ci-function-eco: eco-source eco-design-check
+	$(SIGNOFF) run signoff/jdd_top_eco.toml --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci_eco
 
 # -----------------------------------------------------------------------------
 # Tile flow through global placement, its equivalence and floorplan check

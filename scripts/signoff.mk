@@ -36,39 +36,58 @@ SIGNOFF_CHECKS   := check-tile-floorplan check-tile-final check-top-floorplan eq
                     top-shift top-shift-broken top-shift-swapped top-shift-moved \
                     timing-flat timing-targets timing-cases power-sources-check
 
-.PHONY: signoff-build signoff-checks signoff signoff-release
+# Release 1.1: the tile's checks and the checks' own bad cases as for 1.0,
+# and every top check on the ECO top (scripts/eco.mk)
+SIGNOFF_CHECKS_ECO := check-tile-floorplan check-tile-final check-top-floorplan equivalence-tile \
+                      reset-check-fault tile-shift tile-shift-broken tile-shift-swapped \
+                      $(ECO_CHECKS)
+
+.PHONY: signoff-build signoff-build-eco signoff-checks signoff-checks-eco signoff signoff-release
 
 # Both levels to GDS, with the views that the top and the chip read
 signoff-build:
 	@$(MAKE) --no-print-directory tile-gds tile-abstract
 	@$(MAKE) --no-print-directory top-report top-gds top-views views
 
+# The ECO top from the released one, with its views
+signoff-build-eco: signoff-build
+	@$(MAKE) --no-print-directory eco-build
+
 # Every check runs, and the target fails after the last one if any failed.
-signoff-checks:
+signoff-checks:     CHECK_LIST = $(SIGNOFF_CHECKS)
+signoff-checks-eco: CHECK_LIST = $(SIGNOFF_CHECKS_ECO)
+
+signoff-checks signoff-checks-eco:
 	@failed=""; \
-	for check in $(SIGNOFF_CHECKS); do \
+	for check in $(CHECK_LIST); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks: all $(words $(SIGNOFF_CHECKS)) passed"
+	echo "own checks: all $(words $(CHECK_LIST)) passed"
 
-# One whole sign-off run at a time, the tile first, each recorded in
-# runs/signoff.csv.
-signoff: signoff-build
+# One whole sign-off run at a time, the tile first, then the ECO top, each
+# recorded in runs/signoff.csv. The released top is held to its committed
+# views alone, since its layout is that of release 1.0.
+SIGNOFF_LEVELS   := jdd_tile jdd_top_eco
+SIGNOFF_RELEASED := $(BUILD)/signoff/rebuilt_jdd_top
+
+signoff: signoff-build-eco
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	for level in jdd_tile jdd_top; do \
+	$(MAKE) --no-print-directory signoff-checks-eco || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
 	  echo "== signoff $$level"; \
 	  $(SIGNOFF_RUN) signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	done; \
+	echo "== signoff jdd_top, committed views"; \
+	$(SIGNOFF_RUN) signoff/jdd_top.toml --only rebuilt --out $(SIGNOFF_RELEASED) || status=1; \
 	exit $$status
 
 # The release runs follow make signoff and its record, since a release run
 # compares its figures with the record and can't write it.
 signoff-release:
 	@status=0; \
-	for level in jdd_tile jdd_top; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  echo "== release $$level"; \
 	  $(SIGNOFF_RUN) signoff/$$level.toml -j $(SIGNOFF_JOBS) --release || status=1; \
 	done; \

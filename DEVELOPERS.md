@@ -34,10 +34,14 @@ result.
 | `make top-gds`, `make top-views` | routed top with the tiles merged, its LEF and Liberty at SS and FF |
 | `make views` | the committed views rebuilt in `build/views/` |
 | `make signoff-build` | all of the above |
-| `make signoff-checks` | the project's own checks, listed in `scripts/signoff.mk` |
-| `make signoff` | build, own checks, then one whole sign-off run a level, recorded |
-| `make signoff-release` | after `make signoff`, one release run a level |
-| `make handoff` | the hand-off set in `build/handoff/` |
+| `make eco-source`, `make eco-synth` | the patched RTL and bench in `build/eco/src/`, their synthesis |
+| `make eco-final`, `make eco-gds`, `make eco-views` | the ECO top's database, netlist, SPEF, GDS, LEF and Liberty in `build/eco/` |
+| `make eco-views-update` | the ECO top's views copied to `eco/views/` |
+| `make signoff-checks` | the project's own checks of release 1.0, listed in `scripts/signoff.mk` |
+| `make signoff-checks-eco` | the same checks with the top's run on the ECO top |
+| `make signoff` | build, own checks, whole recorded runs of the tile and the ECO top, and the released top's committed views |
+| `make signoff-release` | after `make signoff`, one release run each of the tile and the ECO top |
+| `make handoff`, `make handoff-1.0` | the hand-off set of release 1.1 in `build/handoff/`, of release 1.0 in `build/handoff-1.0/` |
 | `make picture`, `make picture-tile` | the layout pictures in `doc/images/` |
 | `make ci` | the integration test that CI runs |
 
