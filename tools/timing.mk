@@ -197,3 +197,37 @@ timing-case-outline:
 	@if $(PYTHON) $(TARGETS_SCRIPT) --top-def $(CASE_DIR)/square.def > $(CASE_DIR)/outline.log 2>&1; then \
 	  $(call case_passed,$@,$(CASE_DIR)/outline.log); fi
 	@$(call case_message,$@,$(CASE_DIR)/outline.log,^FAIL outline/top .* ratio 1.00:1)
+
+# -----------------------------------------------------------------------------
+# ECO paths
+# -----------------------------------------------------------------------------
+
+# The ECO's new paths in each mode and corner, and the quad_ready arc of the
+# released and the ECO top, each in a session of its own
+ECO_PATHS_SCRIPT := scripts/eco_paths.tcl
+ECO_PATHS_DIR     = $(ECO_DIR)/paths
+
+# eco_paths_session DIR,MODE,CORNER,TOP_NETLIST,TOP_SPEF
+eco_paths_session = mkdir -p $(1)/$(2)/$(3) && \
+                    env TIMING_MODE=$(2) \
+                        TIMING_CORNER=$(3) \
+                        LIB_FILES='$(timing.libs.$(3))' \
+                        SDC_FILE=$(timing.sdc.$(2)) \
+                        TOP_NETLIST=$(4) \
+                        TOP_SPEF=$(5) \
+                        TILE_NETLIST=$(TILE_FINAL_V) \
+                        TILE_SPEF=$(TILE_FINAL_SPEF) \
+                        RESULTS_FILE=$(1)/$(2)/$(3)/results.txt \
+                        PATHS_FILE=$(1)/$(2)/$(3)/paths.rpt \
+                        $(TIMING_RUN) $(ECO_PATHS_SCRIPT) > $(1)/$(2)/$(3)/paths.log 2>&1 || \
+                    { tail -n 5 $(1)/$(2)/$(3)/paths.log; exit 1; }
+
+.PHONY: eco-paths
+
+eco-paths: $(ECO_DIR)/final.odb
+	@$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS), \
+	  $(call eco_paths_session,$(ECO_PATHS_DIR)/eco,$(mode),$(corner),$(ECO_DIR)/final.v,$(ECO_DIR)/final.spef) && \
+	  cat $(ECO_PATHS_DIR)/eco/$(mode)/$(corner)/results.txt &&)) true
+	@$(foreach corner,$(TIMING_CORNERS), \
+	  $(call eco_paths_session,$(ECO_PATHS_DIR)/released,func,$(corner),$(TOP_FINAL_V),$(TOP_FINAL_SPEF)) && \
+	  sed 's/^PATH /PATH released /' $(ECO_PATHS_DIR)/released/func/$(corner)/results.txt &&) true
