@@ -16,8 +16,9 @@ The plan of the engine (its architecture against the requirements) was
 reviewed before design work by working concrete cases through it: normal
 operation, limits, errors, resets and mode changes, and the area, timing and
 power budgets. Findings R1 to R14 come from that review and S1 to S3 from a
-second review of the corrected plan. Every fix is now part of the Horley-JDD
-Engine Specification or the Horley-JDD Interface.
+second review of the corrected plan, and each of their fixes is now part of
+the Horley-JDD Engine Specification or the Horley-JDD Interface. Findings E1
+to E4 come from the review of the release 1.1 ECO (Section 4).
 
 Testbench runs are named by their ``+test`` plusarg, and implementation
 runs (R-01 and on) are those of the Implementation Runs table. Where a check
@@ -228,10 +229,12 @@ Surviving Mutants
 =================
 
 Sign-off's mutants check at the top left three mutants alive in runs R-14,
-R-17 and R-19, and two (26 and 99) from run R-20 on. None of them is equivalent to the RTL at the ports of its own
-module, so each was judged in the context that drives it. Each mutant is a
-patch in ``tests/cases/mutants``, checked against the check's own mutated
-netlist. The result for each is given in the following table.
+R-17 and R-19 (26, 27 and 99). From run R-20 on the workload run kills 27,
+and 26 and 99 remain. None of the three is equivalent to the RTL at the
+ports of its own module, so each was judged in the context that drives it.
+Each mutant is a patch in ``tests/cases/mutants``, checked against the
+check's own mutated netlist, and its line number is that of the release 1.0
+RTL. The reading and state of each are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -256,9 +259,11 @@ netlist. The result for each is given in the following table.
        cycles for two tiles in steady state, 20.795 against 20.771 cycles
        per quad).
      - Observable, so the earlier reading that the guard is redundant was
-       wrong. Killed from run R-20 on: the workload run requires the two
-       tiles in steady state to take exactly two tile periods of 10,635
-       cycles (``runs/mutant27.rst``).
+       wrong. Killed from run R-20 on, because the workload run requires
+       the two tiles in steady state to take exactly two tile periods of
+       10,635 cycles (R-20, Exact Tile Period in the Workload Run).
+       ``make mutant27-bench`` requires the workload run to fail on the
+       mutant.
    * - 99
      - ``rtl/register_file.sv`` line 64. The command address is taken on
        the edges that do not accept a request. The bridge changes the
@@ -275,3 +280,83 @@ The equivalence checker ends with no answer on 26 and 99 in their contexts
 (``make mutant-proofs`` fails), and refuses 27 with a difference at the
 weight memory's load pins in frame 136. ``make mutant-proofs-broken`` and
 ``make mutant-induction-broken`` show both flows refusing killed mutants.
+
+Review of the Quad-Ready ECO
+============================
+
+Release 1.1 lowers ``quad_ready`` on the edge that takes the write clearing
+the run enable and keeps every quad transferred up to that edge (Horley-JDD
+Engine Specification, Section "Release 1.1"). The findings of the review of
+this ECO, their fixes and their coverage are listed in the following table,
+in which E is the ``clk`` edge on which the core takes the CONTROL write of
+0 (the take edge of the Horley-JDD Interface, Section "APB transfers").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 34 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Quads 0 to 958 are transferred one a cycle, and quad 959 on edge E.
+       On E + 1 the low run enable clears the packer's write register and
+       position, and the sequencer frees the filling buffer, since
+       ``fill_complete`` is 0. The tile's last quad is lost although it was
+       transferred. Gating ``quad_ready`` alone removes only the transfer on
+       E + 1.
+     - High
+     - The packer's write register is no longer cleared by a low run
+       enable, and the sequencer frees the filling buffer only once the
+       packer holds no transferred quad, captured or being written. A low
+       run enable thus discards the partial tile only after its
+       transferred quads are written. The core reset keeps priority over
+       both.
+     - ``tile_boundary`` with the last quad on E - 1, E and E + 1, each
+       with the write taken 9 and 10 ``clk`` edges after its setup phase
+       begins. ``make eco-bench-on-1.0`` and ``make eco-bench-ready-only``
+       require the patched bench to fail ``tile_boundary`` on the release
+       1.0 RTL and on a copy that only gates ``quad_ready``
+       (``tests/cases/eco/ready_gate_only.patch``).
+   * - E2
+     - A gate from the run-enable register to the west pin cannot meet the
+       400 ps budget of the quad ports. The register lies near the north
+       centre of the band, about 430 um from the quad pins.
+     - High
+     - ``quad_ready`` stays a register output. Its next value is gated by
+       the next value of the run enable, which the register file forms from
+       its write decode, so the new path runs from register to register
+       within one period.
+     - The run record of the ECO, with the slack of the new paths at the
+       slow and fast corners and the ``quad_ready`` arc before and after.
+       ``make eco-liberty-compare``, which allows only the arcs of
+       ``quad_ready`` to differ from release 1.0.
+   * - E3
+     - An incremental detailed route also moves wires that the ECO did not
+       touch, clock trunks among them.
+     - Medium
+     - While the ECO is routed, every other net is held as special wiring,
+       and only the wiring of the changed nets is spliced into the patched
+       DEF.
+     - The frozen check of sign-off on the ECO configuration
+       (``signoff/jdd_top_eco.toml``), and ``make eco-liberty-compare``.
+   * - E4
+     - ECO views committed beside those of release 1.0 break the rebuilt
+       check of release 1.0's sign-off.
+     - Medium
+     - The ECO's views are committed in ``eco/views`` and built in
+       ``build/eco/views``, and the entries of release 1.0 are unchanged.
+       ``make handoff`` takes the top of release 1.1 from the ECO, and
+       ``make signoff`` runs the release 1.0 configuration with
+       ``--only rebuilt``.
+     - That partial run, and the rebuilt check of the ECO configuration.
+
+The review found no fault in four further cases. Scan shift is unaffected,
+because the run-enable register and ``quad_ready`` are both scan flip-flops
+with a synchronous reset. A core reset clears the run enable and
+``quad_ready`` on one edge. A second CONTROL write is taken at least five
+``pclk`` cycles after the first, long after the packer has emptied, so no
+pending packer state meets it. A sign-off configuration that includes the
+locked limits of ``jdd_top`` passes the lock check.

@@ -16,7 +16,9 @@ which is asynchronous to ``clk``. Each clock domain has its own active-low
 reset, and 17 scan chains serve the test.
 
 Every rule below names the testbench scenario that checks it. The scenarios
-and the runs that hold them are listed in Section 7.
+and the runs that hold them are listed in Section 7. The rules are those of
+release 1.1. Release 1.0 differs only where the run enable is cleared, as
+given in Section 6.1.
 
 Clocks and modes
 ================
@@ -84,11 +86,14 @@ Port              Width  Direction  Function
 ================  =====  =========  ==========================================
 
 A quad is transferred on a rising edge of ``clk`` where both ``quad_valid``
-and ``quad_ready`` are high. ``quad_ready`` does not depend on
-``quad_valid`` (``stalls``). It is low while the run enable is clear, except
-in the cycle after the core takes the write that clears it (Section 6), and
-every scenario checks this. It is also low while no buffer can take a tile
-(``stalls``).
+and ``quad_ready`` are high. ``quad_ready`` is a register output and does
+not depend on ``quad_valid`` (``stalls``). It is low in every cycle in which
+the core holds the run enable clear. It falls on the take edge (Section 4)
+of the write that clears the run enable, so a quad can be transferred on
+that edge but on no later one until the core takes the write that sets the
+run enable again (``tile_boundary``). Every scenario checks that
+``quad_ready`` is low from the completion of the clearing write on. It is
+also low while no buffer can take a tile (``stalls``).
 
 RGB output
 ----------
@@ -237,7 +242,17 @@ always inside the first access cycle. The acknowledge returns through a
 two-stage synchronizer on ``pclk``. The crossing therefore gives a range of 3
 to 4 wait states, 4 when the setup phase follows straight on the completion
 of an access that the core answered, because that access's acknowledge must
-first clear. The wait states of each kind of access are given in the
+first clear.
+
+The core takes a write on one ``clk`` edge, called the take edge, which is
+the fourth rising edge of ``clk`` after the rising edge of ``pclk`` that ends
+the setup phase. At the ``func`` periods a write set up at a falling edge of
+``pclk`` is therefore taken 9 or 10 ``clk`` edges after its setup phase
+begins, depending on the phase of the two clocks. Where that ``pclk`` edge
+falls inside the setup time of the synchronizer's first stage, the write may
+be taken one edge later. The rules of Section 6 count from the take edge.
+
+The wait states of each kind of access are given in the
 following table, in ``pclk`` cycles.
 
 ==================================================  ===========  ==============
@@ -320,8 +335,7 @@ SRAM write of the old tile can follow the release. That need is about 23
 cycles with the release synchronizer, and 64 covers it about three times
 over. ``presetn`` must stay low for at least 4 ``pclk`` cycles, 3 edges for
 its synchronizer and one for the bridge to clear its request. Both resets
-are applied at their minimum lengths by ``reset_both``, and ``rst_n`` also
-by ``tile_boundary``.
+are applied at their minimum lengths by ``reset_both``.
 
 The first transfers after each reset are given in the following table.
 
@@ -376,23 +390,22 @@ Concurrent requests
 ===================
 
 Where two requests meet on one address or resource, the outcome is given in
-the following table. The core takes every APB write on one ``clk`` edge
-inside the transfer, between the start of its setup phase and its
-completion, which the rules below refer to.
+the following table. The rules refer to the take edge of each APB write
+(Section 4).
 
 +--------------------------+----------------------------------------------------+--------------------+
 | Requests                 | Outcome                                            | Checked by         |
 +==========================+====================================================+====================+
-| Quad offered as the run  | A tile whose last quad was transferred before the  | ``tile_boundary``  |
-| enable is cleared        | CONTROL write began is kept. A quad transferred    |                    |
-|                          | while the write is in flight, up to the cycle      |                    |
-|                          | after the core takes it, may be discarded with the |                    |
-|                          | partial tile, even as the tile's last. A tile is   |                    |
-|                          | kept or discarded whole. After the write completes |                    |
-|                          | ``quad_ready`` is low.                             |                    |
+| Quad offered as the run  | Every quad transferred at the port enters the      | ``tile_boundary``  |
+| enable is cleared        | filling tile, the quad transferred on the take     |                    |
+|                          | edge of the clearing write included, unless the    |                    |
+|                          | core domain enters reset. A tile whose last quad   |                    |
+|                          | was transferred is kept and leaves in full. A tile |                    |
+|                          | that still lacks quads is discarded whole, once    |                    |
+|                          | its transferred quads have been taken in.          |                    |
 +--------------------------+----------------------------------------------------+--------------------+
-| Run enable cleared in    | The partial tile is discarded, and full, working   | ``run_enable``     |
-| mid tile                 | and draining tiles go on. The next quad after the  |                    |
+| Run enable cleared in    | The partial tile is discarded, and full, working   | ``run_enable``,    |
+| mid tile                 | and draining tiles go on. The next quad after the  | ``tile_boundary``  |
 |                          | run enable is set again is quad 0 of a tile.       |                    |
 +--------------------------+----------------------------------------------------+--------------------+
 | BLACK_LEVEL write while  | Quads transferred before the write began use the   | ``black_level``    |
@@ -434,6 +447,34 @@ completion, which the rules below refer to.
 |                          |                                                    | ``reset_both``     |
 +--------------------------+----------------------------------------------------+--------------------+
 
+Changes from release 1.0
+------------------------
+
+In release 1.0 ``quad_ready`` fell one edge after the take edge of the
+clearing write, and the packer dropped every quad that it had not yet
+written by then. A quad transferred on the take edge or on the edge after
+it was lost with the partial tile, even as the tile's last, so a tile whose
+quads had all been transferred could be discarded. The behaviour of the two
+releases when the run enable is cleared is compared in the following table.
+Every other rule is the same in both.
+
+===========================================  ==============================  ==============================
+Case                                         Release 1.0                     Release 1.1
+===========================================  ==============================  ==============================
+``quad_ready`` falls                         One edge after the take edge    On the take edge
+Quad transferred on the take edge            Discarded                       Written into the filling tile
+Quad transferred on the edge after it        Possible, and discarded         Not possible
+Tile whose last quad was transferred         Sure to be kept only if that    Kept
+                                             quad was transferred before
+                                             the write began
+Tile that still lacks quads                  Discarded whole                 Discarded whole, after its
+                                                                             transferred quads are written
+Next quad after the run enable is set again  Quad 0 of a tile                Quad 0 of a tile
+===========================================  ==============================  ==============================
+
+``quad_ready`` is a register output in both releases, and its arc from the
+register to the pin is unchanged.
+
 Checks
 ======
 
@@ -455,7 +496,9 @@ Seed   Scenarios
 The scenario ``black_level`` runs its tile through an identity network, in
 which each output quad holds the activations of the input quad at the same
 position, so that every quad shows which black level it met.
-``tile_boundary`` offers a tile's last quad at points swept around the write
-that clears the run enable, and ``reset_both`` sweeps both resets through
-every ``pclk`` cycle of an access. The wait states of Section 4 and the
-outputs in core reset are checked on every access and cycle of every run.
+``tile_boundary`` offers a tile's last quad for the edge before, on and
+after the take edge of the write that clears the run enable, with the write
+taken 9 and 10 ``clk`` edges after its setup phase begins. ``reset_both``
+sweeps both resets through every ``pclk`` cycle of an access. The wait
+states of Section 4 and the outputs in core reset are checked on every
+access and cycle of every run.

@@ -403,10 +403,14 @@ The transitions are as follows.
 * When the streamer has sent the last quad of a draining buffer, the buffer
   becomes free. Draining buffers are sent in the order in which their tiles
   finished.
-* Clearing the run enable stops the quad handshake. A filling buffer becomes
-  free and the packer's quad count returns to zero, so the partly received
-  tile is discarded and the next quad after the run enable is set again is
-  quad 0 of a tile. Full, working and draining buffers go on.
+* Clearing the run enable lowers ``quad_ready`` on the edge that takes the
+  write. A quad transferred up to that edge is still written, and the
+  filling buffer is held while a quad is in the packer. If that quad was
+  the tile's 960th, the buffer becomes full. Otherwise the filling buffer
+  becomes free once the packer is empty and the packer's quad count returns
+  to zero, so the partly received tile is discarded whole and the next quad
+  after the run enable is set again is quad 0 of a tile. Full, working and
+  draining buffers go on.
 
 The last tile of a stream therefore drains without further input, and a
 buffer never drains before it holds RGB. A buffer is accessed by one unit in
@@ -414,6 +418,20 @@ any cycle.
 
 The engine is idle when the run enable is clear and no buffer is full,
 working or draining.
+
+The packer captures each transferred quad in a register and writes it on
+the next edge from its write register. ``quad_ready`` is a register whose
+next value needs the run enable both as it is held and as it will be after
+the edge. The register file gives that next value from its write decode, so
+``quad_ready`` falls on the edge that takes the clearing write. The write
+register is cleared by the core reset alone, never by a clear run enable,
+so the quad captured on the clearing edge is written on the edge after it.
+On that edge the write register takes the captured quad's address and the
+packer's position returns to zero. The sequencer treats the run enable as
+set while the packer holds a captured quad or a pending write, and frees
+the filling buffer only when neither holds. A packer that holds a quad
+always has a filling buffer, so the same condition leaves the allocation of
+a free buffer as it was.
 
 Pipeline and layer handoff
 ==========================
@@ -750,8 +768,13 @@ Run                Checks
                    the next tile is correct, and the idle engine takes a
                    commit.
 ``tile_boundary``  The run enable cleared with a tile's last quad offered
-                   at points swept around the CONTROL write. Each tile is
-                   kept or discarded as the interface allows.
+                   for the edge before, on and after the edge that takes
+                   the CONTROL write, with the write taken 9 and 10 ``clk``
+                   edges after its setup phase begins. A tile whose quads
+                   were all transferred is kept and compared word for word,
+                   ``quad_ready`` is low from the taking edge until the run
+                   enable is set again, and the tile after a discarded one
+                   is compared.
 ``black_level``    Black-level writes while a tile streams through an
                    identity network. Each output quad shows which level its
                    input quad met.
@@ -793,3 +816,22 @@ Tile utilization is checked on the placed and routed tile by the
 project's utilization script, and the SLVT share of each level is counted
 on its final netlist. Power and static IR drop are checked by the power and
 IR runs of sign-off at each level.
+
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO on the routed top of release 1.0, made so
+that no quad transferred at the port is lost when the run enable is
+cleared. In release 1.0 ``quad_ready`` fell one edge after the edge that
+took the clearing write, and a low run enable cleared the packer's write
+register and freed the filling buffer at once. A quad transferred on either
+of those edges was therefore dropped, and a tile whose quads had all been
+transferred could be discarded. Release 1.1 lowers ``quad_ready`` on the
+edge that takes the write, writes every quad transferred up to that edge
+and holds the filling buffer until the packer is empty (Section 7). Only
+the top's input packer, layer sequencer and register file change, with their
+connections, and ``quad_ready`` remains a register output. The frozen RTL
+stays that of release 1.0, and the ECO is applied to it as a patch. The
+review of the change is given in the Horley-JDD Design Review, Section
+"Review of the Quad-Ready ECO", and the rules at the ports of both releases
+in the Horley-JDD Interface, Section "Concurrent requests".
