@@ -329,10 +329,11 @@ in which E is the ``clk`` edge on which the core takes the CONTROL write of
        the next value of the run enable, which the register file forms from
        its write decode, so the new path runs from register to register
        within one period.
-     - The run record of the ECO, with the slack of the new paths at the
-       slow and fast corners and the ``quad_ready`` arc before and after.
-       ``make eco-liberty-compare``, which allows only the arcs of
-       ``quad_ready`` to differ from release 1.0.
+     - Run R-24 (Release 1.1 ECO), with the slack of the new paths at the
+       slow and fast corners in both modes (``make eco-paths``) and the
+       ``quad_ready`` arc before and after. ``make eco-liberty-compare``,
+       which allows only the arcs of ``quad_ready`` to differ from release
+       1.0, other arcs by the coupling of their nets to the new wires.
    * - E3
      - An incremental detailed route also moves wires that the ECO did not
        touch, clock trunks among them.
@@ -342,6 +343,9 @@ in which E is the ``clk`` edge on which the core takes the CONTROL write of
        DEF.
      - The frozen check of sign-off on the ECO configuration
        (``signoff/jdd_top_eco.toml``), and ``make eco-liberty-compare``.
+       Run R-22 (Release 1.1 ECO) also showed that a new cell placed under
+       a held wire on M1 or M2 can't be reached, so new cells go only on
+       filler sites that no such wire crosses.
    * - E4
      - ECO views committed beside those of release 1.0 break the rebuilt
        check of release 1.0's sign-off.

@@ -26,9 +26,11 @@ Implementation Runs table.
 Deliverables
 ============
 
-``make handoff`` gathers the views of the following table in one folder,
-with their checksums. The LEF and both Liberty views are also committed in
-``views/``, and sign-off compares them with each rebuild.
+``make handoff`` gathers the views of release 1.1 in the following table in
+one folder, with their checksums, and ``make handoff-1.0`` those of release
+1.0. The LEF and both Liberty views are also committed, those of 1.1 in
+``eco/views/`` and those of 1.0 in ``views/``, and sign-off compares each
+set with its rebuild. Section 12 gives what changed from 1.0 to 1.1.
 
 =========  ==============================================================
 View       Contents
@@ -362,3 +364,31 @@ Liberty    One typical corner (0.7 V, 25 C), clock to  SS and FF corners, any de
 A chip that tapes out needs a memory of the same outline and pins with its
 own layout and views. The timing, power, IR drop and DRC of the macro must
 then be run again with it.
+
+Changes from release 1.0
+========================
+
+Release 1.1 is a functional ECO on the routed top of release 1.0. A quad
+transferred at the port on the edge that takes the write clearing the run
+enable is now kept, and ``quad_ready`` falls on that edge, as the Horley-JDD
+Interface gives in its section on concurrent requests. The tile is the
+same, and no port, pin, outline, supply strap or clock-tree cell changed.
+
+The evidence that only ``quad_ready`` changed at the ports is given in the
+following table.
+
+=================================  ============================================================
+Check                              Result
+=================================  ============================================================
+Sign-off's frozen check            Ports, pins, pin order, outline, clock tree and placement
+                                   as in 1.0; 31 cells added, 5 replaced, none moved
+Liberty arcs, SS and FF            ``quad_ready`` within 0.15 ps of 1.0. Every other arc within
+                                   1.5 ps (largest 1.12 ps, the ``quad_valid`` hold arc at SS),
+                                   every pin capacitance within 0.005 fF
+LEF                                Outline, pins and obstructions from the same routed layout
+=================================  ============================================================
+
+The arcs of other pins move only because their nets couple to the new
+wires. The ECO, its runs and the new paths' slack are recorded in the run
+record Release 1.1 ECO (runs R-22 to R-24).
+

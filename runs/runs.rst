@@ -39,6 +39,10 @@ R-17   top     sign-off        +28.5      0         -53.6 TT   0         0      
 R-18   tile    release         +13.4      0         +11.4 FF   0         0      1,613 of 2,701        clean_rebuild
 R-19   top     release         +28.5      0         +9.7 FF    0         0      72,909 of 178,774     clean_rebuild
 R-20   top     bench, mutants  n/a        n/a       n/a        n/a       n/a    n/a                   mutant27
+R-21   tile    sign-off        +13.4      0         +11.4 FF   0         0      1,613 of 2,701        eco
+R-22   top     ECO route       n/a        n/a       n/a        n/a       2      n/a                   eco
+R-23   top     ECO finished    n/a        n/a       n/a        n/a       0      n/a                   eco
+R-24   top     ECO finished    +23.4      0         +10.1 FF   n/a       0      72,911 of 178,774     eco
 =====  ======  ==============  =========  ========  =========  ========  =====  ====================  ===============
 
 The Area column is taken from two reports. At placement (R-01 to R-03,
