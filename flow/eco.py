@@ -8,6 +8,8 @@ import json
 import math
 import os
 import re
+import shlex
+import subprocess
 import sys
 import time
 
@@ -608,41 +610,35 @@ for net in block.getNets():
     held += 1
 log(f"{held} nets held")
 
-# A short against a held net that the router can't clear is left to the
-# next round, in which that net is routed again too.
-tcl(f"set_thread_count {setting('THREADS')}")
-tcl(f"set_routing_layers -signal {setting('SIGNAL_LAYERS')} -clock {setting('CLOCK_LAYERS')}")
-drc_report = setting("STAGE_DIR") + "/eco_route_drc.rpt"
-for route_round in range(1, int(setting("ROUTE_ROUNDS")) + 1):
-    tcl("global_route -verbose")
-    tcl(f"detailed_route -or_seed {setting('ROUTE_SEED')} -output_drc {drc_report} -verbose 1")
-    offenders = set()
-    count = 0
-    for line in open(drc_report):
-        if line.strip().startswith("srcs:"):
-            count += 1
-            offenders |= {source[4:] for source in line.split()[1:] if source.startswith("net:")}
-    log(f"routing round {route_round}: {count} violations")
-    if count == 0:
-        break
-    released = sorted(name for name in offenders if name not in changed_nets)
-    if not released:
-        fail(f"{count} routing violations on the changed nets alone, see {drc_report}")
-    for name in released:
-        net = block.findNet(name)
-        net.destroySWires()
-        net.clearSpecial()
-        changed_nets.add(name)
-        log(f"{name} is routed again with the changed nets")
-    for name in changed_nets:
-        wire = block.findNet(name).getWire()
-        if wire is not None:
-            odb.dbWire_destroy(wire)
-else:
-    fail(f"routing violations remain after {setting('ROUTE_ROUNDS')} rounds, see {drc_report}")
-
+# The held design goes to the layout tool's router, which reads the DEF in
+# a session of its own (flow/eco_route.tcl) and keeps special wiring as it
+# is. OpenROAD's own router left corner-to-corner spacing faults on M2 and
+# M3 against held wires, which the deck finds and its check does not.
+scratch_def = setting("STAGE_DIR") + "/eco_scratch.def"
 routed_def = setting("STAGE_DIR") + "/eco_routed_scratch.def"
-odb.write_def(block, routed_def)
+drc_report = setting("STAGE_DIR") + "/eco_route_drc.rpt"
+odb.write_def(block, scratch_def)
+route_env = dict(os.environ, INPUT_DEF=scratch_def, OUTPUT_DEF=routed_def, DRC_REPORT=drc_report)
+with open(setting("STAGE_DIR") + "/eco_route.log", "w") as route_log:
+    status = subprocess.run(shlex.split(setting("ROUTE_RUN")) + [setting("ROUTE_SCRIPT")], env=route_env,
+                            stdout=route_log, stderr=subprocess.STDOUT).returncode
+if status != 0 or not os.path.isfile(routed_def):
+    fail(f"routing of the changed nets failed, see {setting('STAGE_DIR')}/eco_route.log")
+# The router also reports the held wires among themselves, cut into special
+# pieces (minimum area, corners), which the splice gives back unchanged.
+# Only a violation that involves a changed net counts.
+violations = 0
+held_only = 0
+for line in open(drc_report):
+    if line.strip().startswith("srcs:"):
+        sources = {source[4:] for source in line.split()[1:] if source.startswith("net:")}
+        if sources & changed_nets or not sources:
+            violations += 1
+        else:
+            held_only += 1
+log(f"routed the changed nets: {violations} violations on them, {held_only} among held wires alone")
+if violations:
+    fail(f"{violations} routing violations on the changed nets, see {drc_report}")
 
 # -----------------------------------------------------------------------------
 # Splice

@@ -96,7 +96,6 @@ eco.layout      := CORNERS=slow,fast \
                    SIGNAL_LAYERS=M2-M7 \
                    CLOCK_LAYERS=M4-M7 \
                    ROUTE_SEED=0 \
-                   ROUTE_ROUNDS=3 \
                    THREADS=$(PNR_THREADS)
 
 eco_run_env      = $(eco.layout) \
@@ -107,12 +106,15 @@ eco_run_env      = $(eco.layout) \
                    LIB_FILES_fast='$(top.LIB_FILES_fast)' \
                    SET_RC_TCL=$(SET_RC_TCL) \
                    LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' \
-                   SDC_FILE=$(top.SDC_FILE)
+                   SDC_FILE=$(top.SDC_FILE) \
+                   ROUTE_RUN='$(PNR_RUN)' \
+                   ROUTE_SCRIPT=flow/eco_route.tcl
 
 $(ECO_DIR)/eco.stamp: $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(ECO_SYNTH) $(ECO_REGISTERS) \
-                      flow/eco.py flow/eco_netlist.py $(top.SDC_FILE) $(top.MACRO_LEF) \
+                      flow/eco.py flow/eco_netlist.py flow/eco_route.tcl flow/checks.tcl \
+                      $(top.SDC_FILE) $(top.MACRO_LEF) \
                       $(top.LIB_FILES_slow) $(top.LIB_FILES_fast) FORCE
-	$(call stamp,$(eco_run_env))
+	$(call stamp,$(PNR_VERSION) $(eco_run_env))
 
 $(ECO_DIR)/eco.def: $(ECO_DIR)/eco.stamp
 	@echo "eco $(notdir $@)"
