@@ -345,7 +345,10 @@ in which E is the ``clk`` edge on which the core takes the CONTROL write of
        (``signoff/jdd_top_eco.toml``), and ``make eco-liberty-compare``.
        Run R-22 (Release 1.1 ECO) also showed that a new cell placed under
        a held wire on M1 or M2 can't be reached, so new cells go only on
-       filler sites that no such wire crosses.
+       filler sites that no such wire crosses. Run R-25 found six
+       corner-to-corner spacing faults where new wires from OpenROAD's
+       router turn beside held wires, so the changed nets are routed by the
+       layout tool's router, as both levels of release 1.0 were (R-26).
    * - E4
      - ECO views committed beside those of release 1.0 break the rebuilt
        check of release 1.0's sign-off.

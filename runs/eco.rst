@@ -38,7 +38,7 @@ six ``state_of`` bits unchanged.
 Runs
 ====
 
-Three ECO runs decided the method, each on the database of R-19's layout.
+Four ECO runs decided the method, each on the database of R-19's layout.
 Their figures are given in the following table.
 
 =====  =========================================  =======  =======  ======  ============
@@ -47,6 +47,7 @@ Run    Change                                     Added    Removed  Nets    Rout
 R-22   cells placed on any filler site            34       8        85      2 shorts
 R-23   filler sites clear of M1 and M2 wires      34       8        85      clean
 R-24   released AND3 of ``quad_ready`` kept       31       5        80      clean
+R-26   changed nets routed by the layout tool     31       5        80      clean
 =====  =========================================  =======  =======  ======  ============
 
 R-22 placed each new cell on the filler sites nearest its loads. Two new
@@ -70,11 +71,32 @@ R-24 keeps the released gate where the new next state is the old one ANDed
 with new terms. The new term joins an input that no port reaches, through a
 new AND2 (``eco_44330``), and every arc from ``quad_valid`` stays as it was.
 
+The whole sign-off run of R-24, R-25, passed every check but DRC, which
+found six corner-to-corner spacing faults at the new wires, where they
+turn beside held wires.
+
+.. code-block:: text
+
+   FAIL  drc   3 of 5 items passed
+         fail rule/M2.S.6: 3 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+              at (440.85, 167.00), (444.74, 165.10), (439.40, 165.18)
+         fail rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+              at (379.39, 167.46), (387.21, 165.31), (439.88, 164.76)
+
+OpenROAD's router, which routed R-22 to R-24 in the ECO's own session,
+reported none of them against the held wires. The layout tool's router,
+which routed both levels of release 1.0 with no such fault, checks corner
+spacing. R-26 therefore routes the changed nets in a session of that router
+(``flow/eco_route.tcl``) on the held DEF. Its report also lists the held
+wires among themselves, cut into special pieces (minimum area, corners), and
+none of those pieces is written back. It had no violation on a changed net,
+and the cells and nets are those of R-24.
+
 ECO of release 1.1
 ==================
 
-R-24 is the ECO of release 1.1. It added the following cells, and no
-released cell moved.
+R-26 is the ECO of release 1.1, with the cells of R-24. It added the
+following cells, and no released cell moved.
 
 =====================================  =====  ==========================================
 Cells                                  Count  Reason
@@ -97,32 +119,35 @@ The router's last round had no violation, and the stage took 396 s.
 Timing
 ======
 
-The new paths were timed flat with extracted parasitics at both levels
-(``make eco-paths``), each mode and corner in a session of its own. Their
-worst slacks are given in the following table, in ps.
+The new paths of R-26 were timed flat with extracted parasitics at both
+levels (``make eco-paths``), each mode and corner in a session of its own.
+Their worst slacks are given in the following table, in ps.
 
 =======================================  ========  ========  ========  ========
 Path                                     func SS   func FF   shift SS  shift FF
 =======================================  ========  ========  ========  ========
-To ``quad_ready``, setup                 +184.7    +505.3    +9295.7   +9616.3
-To ``quad_ready``, hold                  +211.0    +90.3     +211.0    +90.3
-To ``fill_write``, setup                 +562.3    +698.3    +9673.3   +9809.3
-To ``fill_write``, hold                  +89.2     +37.5     +89.2     +37.5
-To the sequencer, setup                  +136.2    +482.1    +9247.2   +9593.1
-To the sequencer, hold                   +75.3     +34.8     +75.3     +34.8
+To ``quad_ready``, setup                 +198.9    +515.1    +9309.9   +9626.1
+To ``quad_ready``, hold                  +199.9    +83.2     +199.9    +83.2
+To ``fill_write``, setup                 +579.2    +711.9    +9690.2   +9822.9
+To ``fill_write``, hold                  +83.4     +34.2     +83.4     +34.2
+To the sequencer, setup                  +136.1    +482.2    +9247.1   +9593.2
+To the sequencer, hold                   +70.3     +32.0     +70.3     +32.0
 =======================================  ========  ========  ========  ========
 
 The worst setup path to ``quad_ready`` starts at the run-enable register,
 whose next value crosses the band behind an isolation buffer. The path from
 ``quad_valid`` to ``quad_ready`` is the released one.
 
-The ``quad_ready`` arc moved by 0.15 ps at SS and 0.08 ps at FF in the
-Liberty views. In the flat session the clock-to-pin arrival at SS is
-821.3 ps against 821.1 ps before. Its port slack reads +76.3 ps against
-+55.7 ps, because the budget's reference register, the one nearest the
-mean clock arrival, is another one in the rebuilt netlist. Flat timing of
-the whole ECO top gives +23.4 ps setup at SS and +10.1 ps hold at FF in
-mode func, with 51.1 ps of clock skew at SS and 37.6 ps at FF.
+The ``quad_ready`` arc of the Liberty views moved by +0.39 ps at SS and
++0.19 ps at FF. In the flat sessions its port slack in mode func is +55.2 ps
+at SS and +227.4 ps at FF, against +55.7 ps and +233.2 ps for release 1.0,
+and its hold slack +247.2 ps and +136.0 ps against +247.0 ps and +141.4 ps.
+Flat timing of the whole ECO top gives +23.3 ps setup at SS and +9.9 ps hold
+at FF in mode func, every path group positive, with 52.4 ps of clock skew at
+SS and 37.5 ps at FF. R-24's netlist had given the port budgets another
+reference register, 20.7 ps later at SS, which moved the output budgets by
+up to 20.6 ps with every arrival unchanged. R-26's netlist gives the
+released reference back.
 
 Liberty against release 1.0
 ===========================
@@ -131,15 +156,27 @@ Liberty against release 1.0
 by arc. Only ``quad_ready`` may change, by at most 10 ps, and the cell area
 by the new cells. Other pins may move only by the coupling of their nets
 to the new wires, at most 1.5 ps on a table entry, 0.005 fF on a
-capacitance and 0.1% on a table index. Both corners pass.
+capacitance and 0.1% on a table index. R-24 passed at both corners, with
+1.12 ps as the largest move on another pin. R-26, routed by the other
+router, fails on one pin at both corners.
 
 .. code-block:: text
 
-   slow: PASS liberty compare: 1071 pins and 2125 arcs ..., other pins within 1.5 ps,
-         0.005 fF and 0.1% of an index (largest 1.120): 5 allowed, 0 not allowed,
-         0 over budget, 911 within tolerance
-   fast: PASS ... (largest 0.390): 5 allowed, 0 not allowed, 0 over budget,
-         651 within tolerance
+   slow: FAIL liberty compare: ... (largest 1.090): 5 allowed, 13 not allowed,
+         0 over budget, 4288 within tolerance
+   DIFF pin prdata[18] attribute capacitance: 1 of 1 differ, largest +0.005 fF
+        at entry 0 (4.091 -> 4.096) (not allowed)
+   DIFF pin prdata[18] arc pclk rising_edge #1 cell_fall: table index_2 differ (not allowed)
 
-The largest move is 1.12 ps on the ``quad_valid`` hold arc at SS, and four
-``prdata`` outputs gained 0.001 fF of pin capacitance.
+A new wire runs beside the net of ``prdata[18]``, whose pin capacitance
+grows by 0.005 fF (0.12%), and the view's table indices follow it. Every
+other arc of R-26 lies within the tolerances, the largest move 1.09 ps.
+The miss stands in ``signoff/pending`` as ``eco_liberty_compare``. The
+tolerances were not widened to take it in.
+
+Not run
+=======
+
+The ECO's gate-level netlist was simulated by sign-off's gatesim check only,
+and the scan shift test ran at zero delay. No hold-time repair was needed
+or run on the new paths after routing.

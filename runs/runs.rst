@@ -43,6 +43,8 @@ R-21   tile    sign-off        +13.4      0         +11.4 FF   0         0      
 R-22   top     ECO route       n/a        n/a       n/a        n/a       2      n/a                   eco
 R-23   top     ECO finished    n/a        n/a       n/a        n/a       0      n/a                   eco
 R-24   top     ECO finished    +23.4      0         +10.1 FF   n/a       0      72,911 of 178,774     eco
+R-25   top     sign-off        n/a        n/a       n/a        n/a       6      72,911 of 178,774     eco
+R-26   top     ECO finished    +23.3      0         +9.9 FF    n/a       0      72,911 of 178,774     eco
 =====  ======  ==============  =========  ========  =========  ========  =====  ====================  ===============
 
 The Area column is taken from two reports. At placement (R-01 to R-03,

@@ -30,98 +30,131 @@ south edge on M5.
 
 ## Status
 
-The figures below come from a clean rebuild of commit b988428 (layouts
-identical to run R-15), with the tile's typical view rebuilt at commit
-a16110d, and from the release runs on it. Runs are those of [runs/runs.rst](runs/runs.rst); the rebuild and
-its runs are recorded in [runs/clean_rebuild.rst](runs/clean_rebuild.rst).
+Release 1.1 is the current release. It is a functional ECO on the routed
+top of release 1.0 that keeps every quad transferred at the port when the
+run enable is cleared: `quad_ready` now falls on the `clk` edge that takes
+the clearing write, the quad transferred on that edge is written, and a
+tile whose last quad was transferred is kept. In 1.0 such a quad, even a
+tile's last, could be discarded with the partial tile. The tile is the
+same as in 1.0. The figures below come from commit 11803aa and from runs
+R-20 to R-27 of [runs/runs.rst](runs/runs.rst).
 
-Release 1.0 of the macro is built from commit a16110d (layouts identical to
-run R-15, first built at commit bf2a352). Both levels are signed off: the
-release runs R-18 (tile, 29 checks) and R-19 (top, 31 checks) end in
-SIGNOFF PASS, and [signoff/pending](signoff/pending) is empty. The clean
-rebuild's whole runs were R-16 (tile, SIGNOFF PASS) and R-17 (top), which
-failed only TT slack on a tile view that the clean build had written from
-the placed tile; that was fixed in a16110d before the release runs.
+Verdicts of release 1.1:
 
-Release 1.0 contains the RTL, the bench and model, the constraints, the
-flow that rebuilds both levels, the committed LEF and Liberty views in
-`views/`, and the hand-off set that `make handoff` gathers: the top's GDS
-with the tiles merged, LEF, Liberty at SS and FF, the netlists and SPEF of
-both levels and the SDC of both modes. The integration notes say what the
-chip must provide and what rests on estimates.
+| Level | Run | Verdict |
+|---|---|---|
+| `jdd_tile` | R-21, whole run | SIGNOFF PASS, 28 checks |
+| `jdd_top` of 1.1 (`signoff/jdd_top_eco.toml`), R-24 routing | R-25, whole run | SIGNOFF FAIL: DRC, 6 corner-spacing faults at new wires; the 23 checks that ran before the run was stopped passed |
+| `jdd_top` of 1.1, R-26 routing | R-27, whole run | not finished at this commit |
+| `jdd_top` of 1.1, R-26 routing | DRC alone | PASS |
+| `jdd_top` of 1.0 | committed views against the rebuild (`--only rebuilt`) | PASS |
+| Own checks on the 1.1 top | `make signoff-checks-eco`, 20 checks | all pass |
+
+The release runs of 1.1 (`make signoff-release`) have not been run yet;
+those of 1.0 were R-18 and R-19, both SIGNOFF PASS.
+
+The ECO ([runs/eco.rst](runs/eco.rst)) is the stage `make eco-run`
+(`flow/eco.py`). It takes the next-state logic of the eight changed
+registers from a synthesis of the patched RTL, cut at every net that the
+released netlist already computes, with each cut proved by a solver. Its
+figures are given in the following table.
+
+| ECO figure | Value | Goal |
+|---|---|---|
+| Cells added | 31 (26 gates, 4 isolation buffers, 1 repair buffer) | at most 40 |
+| Released cells replaced | 5 gates left without loads | listed in the frozen table |
+| Released cells moved | 0 | 0 |
+| Nets rerouted | 80, every other wire held | at most 100 |
+| New path to `quad_ready` (from the run-enable register) | +198.9 ps setup SS, +83.2 ps hold FF | positive |
+| New paths to the sequencer | +136.1 ps setup SS, +32.0 ps hold FF | positive |
+| New path to `fill_write` | +579.2 ps setup SS, +34.2 ps hold FF | positive |
+| `quad_ready` arc against 1.0 | +0.39 ps SS, +0.19 ps FF | within 10 ps |
+| Other Liberty arcs against 1.0 | at most 1.09 ps; `prdata[18]` pin capacitance +0.005 fF (0.12%) | within 1.5 ps, 0.005 fF, 0.1% (missed) |
+
+The release contains the RTL and bench of 1.0 with the patches in `eco/`
+that make applies to a copy, the ECO stage and its sign-off configuration
+with a `[frozen]` table, the 1.1 views committed in `eco/views/`, and the
+1.1 hand-off set from `make handoff` (`make handoff-1.0` gathers 1.0's).
+The interface gives the 1.1 rule and what 1.0 did, and the integration
+notes what changed at the ports.
 
 Closed:
 
 - The RTL of every unit at full size, the bit-exact model and both
-  testbenches, frozen at commit a6f2cb6. All five top runs pass bit for
-  bit, with 99.6% of lines and 98.9% of branches covered.
-- The interface in [doc/interface.rst](doc/interface.rst) gives every port
-  with its clock, edge and budget in each mode, the APB wait states, the
-  pass-through, the resets and the outcome wherever requests meet, each
-  rule with the testbench scenario that checks it.
-- A clean rebuild of both levels in 257 s and all 16 own checks in 151 s;
-  the layouts and the committed views come out identical.
-- Whole runs of the clean rebuild: tile R-16 SIGNOFF PASS; release runs
-  R-18 and R-19 SIGNOFF PASS at both levels.
-- Flat setup at the top: +23.5 ps at SS in the flow's own timing, from
-  +4.4 ps (R-11), with hold at FF still +10.1 ps
-  ([runs/setup_margin.rst](runs/setup_margin.rst)).
-- Scan shift checks every chain's order flop by flop, with the QN
-  inversions, and each chain's length on its own; it fails when two flops
-  of a chain are swapped or one flop moves between chains.
-- Committed views in `views/` (the top's LEF and Liberty at SS and FF, the
-  tile's LEF), compared with each rebuild by sign-off. `make handoff`
-  gathers GDS with the tiles merged, LEF, Liberty, netlists, SPEF and SDC.
-- The top's Liberty read against the port budgets: every margin positive
-  at SS and FF ([runs/handoff_views.rst](runs/handoff_views.rst)).
+  testbenches. The released RTL stays frozen at commit a6f2cb6; 1.1
+  changes it only through `eco/rtl.patch`. All five top runs pass bit for
+  bit on 1.1.
+- Mutant 27 is killed: the workload run requires exactly two tile periods
+  of 10,635 cycles ([runs/mutant27.rst](runs/mutant27.rst), R-20).
+- The patched bench checks the 1.1 rule in `tile_boundary` with the last
+  quad one edge before, on and after the edge that takes the clearing
+  write, at both latencies of the request synchronizer. It fails on the
+  1.0 RTL and on a copy that only gates `quad_ready`
+  (`make eco-bench-on-1.0`, `make eco-bench-ready-only`).
+- Flat timing of the 1.1 top: +23.3 ps setup at SS, +9.9 ps hold at FF in
+  mode func, every path group positive, skew 52.4 ps (SS) and 37.5 ps (FF).
+- Scan shift and order on all 17 chains and the four-state reset check
+  pass on the 1.1 top; the ECO added no flop.
+- Sign-off's frozen check against the released layout: ports, pins, pin
+  order, outline, clock tree and placement are as in 1.0 (R-25, R-27).
+- `make signoff` rebuilds the tile, the 1.0 top and the ECO, runs the own
+  checks on the 1.1 top, a whole sign-off of the tile and of the 1.1 top,
+  and holds 1.0's rebuild to its committed views.
 
 Open:
 
+- The release runs of 1.1 are still to be run.
 - The plan's size estimates are missed: the tile has 8,017 cells against
   25,000 at the largest accepted `TILE_INPUT_CHANNELS` (4), and the top
-  23,244 against 20,000. The function is neither padded nor cut.
-- Three top mutants survive sign-off's mutants check
-  ([doc/design_review.rst](doc/design_review.rst), "Surviving Mutants").
-  26 and 99 are proved unobservable from reset by induction proofs of
-  miters (`make mutant-induction`; 99 for `pclk` of at least two `clk`
-  periods), since the equivalence tool gives no answer on them
-  (`make mutant-proofs` fails). 27 is observable, as 12 cycles more per
-  tile, and is not yet killed: the exact tile-period check that kills it
-  is not in the committed bench.
-- A quad accepted at the port in the cycle in which the run enable is
-  cleared may be discarded with the partial tile, even when it was the
-  tile's last quad (`quad_ready` stays high for one cycle after the clear).
-  The interface states this rule and the `tile_boundary` scenario checks
-  it; the RTL stays frozen.
+  23,244 (1.0 synthesis) against 20,000. The function is neither padded
+  nor cut.
+- Two top mutants survive sign-off's mutants check, 26 and 99. They are
+  proved unobservable from reset by induction proofs of miters
+  (`make mutant-induction`; 99 for `pclk` of at least two `clk` periods),
+  since the equivalence tool gives no answer on them (`make mutant-proofs`
+  fails). Sign-off's mutants check on the 1.1 RTL leaves the same two.
+- The arc-by-arc Liberty comparison with 1.0 (`make eco-liberty-compare`,
+  own check) fails on one pin: a rerouted ECO net runs beside the net of
+  `prdata[18]`, whose pin capacitance grows by 0.005 fF (0.12%), over the
+  0.005 fF and 0.1% allowed to pins other than `quad_ready`. Every other
+  arc is within 1.09 ps. It stands in [signoff/pending](signoff/pending).
+- The ECO's goals on added cells and rerouted nets were set after a trial
+  route. The first whole run of the 1.1 top, R-25, failed DRC on six
+  corner-to-corner spacing faults at new wires from OpenROAD's router; the
+  changed nets are now routed by the layout tool's router, and a DRC-only
+  run on that layout passed.
 - Top-level timing, power and IR rest on the typical-only SRAM model and
-  are estimates. The DRC check leaves 140,218 markers in 13 rules that
-  stock blocks break too unjudged, on 379 of 1,892 windows.
+  are estimates. The DRC check leaves 140,224 markers in 13 rules that
+  stock blocks break too unjudged.
 - The scan shift test runs at zero delay, and its order reference is traced
-  from the flow's own clock-tree database.
+  from the flow's own clock-tree database of 1.0.
 
 ## Targets
 
+The targets of release 1.1 were measured on the tile's whole run R-21, the
+1.1 top's whole run R-27 and the own checks on the 1.1 top (R-26).
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV | 889 ps | tile +13.4 ps, top +28.5 ps setup slack | R-18, R-19 release |
-| Hold at FF | 0 ps | tile +11.4 ps, top +9.7 ps | R-18, R-19 release |
-| Hold at TT | 0 ps | tile +19.3 ps, top +16.3 ps | R-18, R-19 release |
-| Flat timing across both levels | positive | setup +23.5 ps (SS), hold +10.1 ps (FF) | `make timing-flat`, clean rebuild |
-| Throughput | at most 22 cycles per quad | 20.771 | workload run, R-19 |
-| Skew in the core domain, flat | 100 ps | 51.1 ps (SS), 37.5 ps (FF) over 35,587 sinks | `make timing-flat`, clean rebuild |
-| Path group shuffle to tile | positive | +137.1 ps setup (SS), +55.3 ps hold (FF) | `make timing-flat`, clean rebuild |
-| Path group tile to reduction | positive | +114.9 ps setup (SS), +51.8 ps hold (FF) | `make timing-flat`, clean rebuild |
-| Path group pass-through | positive | +71.2 ps setup (SS), +10.4 ps hold (FF) | `make timing-flat`, clean rebuild |
-| SLVT share | 28% of cells | tile 15.2%, top 23.8% | `make timing-targets`, clean rebuild |
+| Core clock, SS 0.63 V 100 C, OCV | 889 ps | tile +13.4 ps, top (R-27 not finished) setup slack | R-21, R-27 |
+| Hold at FF | 0 ps | tile +11.4 ps, top (R-27 not finished) | R-21, R-27 |
+| Flat timing across both levels | positive | setup +23.3 ps (SS), hold +9.9 ps (FF) | `make timing-flat` on 1.1, R-26 |
+| Throughput | at most 22 cycles per quad, exactly 2 tile periods of 10,635 cycles | 20.771, 21,270 cycles | workload run, R-27 |
+| Skew in the core domain, flat | 100 ps | 52.4 ps (SS), 37.5 ps (FF) over 35,587 sinks | `make timing-flat` on 1.1, R-26 |
+| Path group shuffle to tile | positive | +137.1 ps setup (SS), +55.3 ps hold (FF) | `make timing-flat` on 1.1, R-26 |
+| Path group tile to reduction | positive | +114.9 ps setup (SS), +51.6 ps hold (FF) | `make timing-flat` on 1.1, R-26 |
+| Path group pass-through | positive | +66.0 ps setup (SS), +9.9 ps hold (FF) | `make timing-flat` on 1.1, R-26 |
+| SLVT share | 28% of cells | tile 15.2%, top 23.7% | `make timing-targets` on 1.1, R-26 |
 | Tile utilization | 57 to 62% | 60.1% routed | `make check-tile-final` |
 | Channels between tiles | at most 10 um | 8.208 um | `make check-top-floorplan` |
-| Outline | about 4:1, at most 183,370 um2 | 853.2 x 214.92 um, 3.97:1, 183,369.7 um2 | R-19 goals |
-| Tile outline | at most 2,831.4 um2 | 98.928 x 28.62 um, 2,831.3 um2 | R-18 goals |
-| Static IR, tile share | 1% | 0.086% | R-18 release |
-| Static IR, top share | 2% | 0.77% (VDD), 0.64% (VSS), 40 um feed points | R-19 release |
-| Power, workload at TT | none | 56.7 mW, SRAMs estimated | R-19 release |
-| Cells, tile | estimate 25,000 | 8,017 | R-18 |
-| Cells, top | estimate 20,000 | 23,244 | R-19 |
+| Outline | about 4:1, at most 183,370 um2 | 853.2 x 214.92 um, 3.97:1, 183,369.7 um2 | frozen as in 1.0, R-27 |
+| Tile outline | at most 2,831.4 um2 | 98.928 x 28.62 um, 2,831.3 um2 | R-21 goals |
+| Static IR, tile share | 1% | 0.086% | R-21 |
+| Static IR, top share | 2% | R-27 not finished | R-27 |
+| Power, workload at TT | none | R-27 not finished | R-27 |
+| ECO size | at most 40 cells added, 100 nets rerouted, no cell moved | 31 added, 5 replaced, 80 nets, none moved | R-26, frozen check of R-27 |
+| Cells, tile | estimate 25,000 | 8,017 | R-21 |
+| Cells, top | estimate 20,000 | 23,405 in the synthesis of the 1.1 RTL | R-27 |
 
 ## Test
 
@@ -130,7 +163,9 @@ test command. It runs the model's tests, the floorplan check cases, the
 four-state reset check and its fault case, the tile flow through scan
 stitching with its floorplan check and equivalence proof, the routed tile
 whose views the top's early run reads, `signoff run --early` at both levels, and `signoff run --only lock,design,bench,coverage,mutants`
-at both levels.
+at both levels. For release 1.1 it also runs the Liberty comparison's
+cases and `signoff run --only lock,design,bench,mutants` on the 1.1 top,
+whose sources it patches first.
 
 The project needs these tools on the machine:
 
@@ -139,8 +174,10 @@ The project needs these tools on the machine:
 - the synthesis, place-and-route, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), which also says which tool runs each
   step;
-- OpenROAD and KLayout (pictures, GDS merge), ImageMagick (picture
-  palettes), Verilator, and Python 3 with NumPy and pytest.
+- OpenROAD and KLayout (pictures, GDS merge, and the ECO, which runs in
+  OpenROAD's Python), the Z3 solver (the ECO's proofs of equal nets),
+  `patch`, ImageMagick (picture palettes), Verilator, and Python 3 with
+  NumPy and pytest.
 
 ## Build
 
@@ -154,6 +191,19 @@ Each stage saves its database under `build/<level>/` and is redone when its
 inputs' content changes. [DEVELOPERS.md](DEVELOPERS.md) says how to set up
 the build folder and what follows a layout change. `make ci` is the
 integration test.
+
+Release 1.1 adds the ECO stages of the following table, which start from
+the released routed top and leave its build as it is.
+
+| Stage | Target | Script | Result |
+|---|---|---|---|
+| Patched sources | `make eco-source` | `eco/rtl.patch`, `eco/tb.patch` | `build/eco/src/` |
+| Synthesis of the patched RTL | `make eco-synth` | synthesis script of the top | `build/eco/synth.v` |
+| ECO | `make eco-run` | `flow/eco.py`, `flow/eco_netlist.py` | `build/eco/eco.def`, `eco_report.json` |
+| Final views | `make eco-final`, `make eco-gds` | `flow/eco_final.tcl`, `flow/stream.py` | database, DEF, netlist, SPEF, GDS |
+| Timing views | `make eco-views`, `make eco-views-update` | `flow/abstract.tcl` | `build/eco/views/`, `eco/views/` |
+| New paths | `make eco-paths` | `scripts/eco_paths.tcl` | slack of the new paths, `quad_ready` arc |
+| Liberty against 1.0 | `make eco-liberty-compare` | `scripts/compare_liberty.py` | arc-by-arc comparison |
 
 ## Layout of the repository
 
@@ -170,4 +220,5 @@ integration test.
 | `signoff/`, `designs/` | Sign-off configuration, locked limits and pending items |
 | `doc/` | Specification, interface, review, integration notes |
 | `runs/` | Run table and run records |
-| `views/` | Committed LEF and Liberty views, generated by `make views` |
+| `views/` | Committed LEF and Liberty views of 1.0, generated by `make views` |
+| `eco/` | Release 1.1: RTL and bench patches, changed registers, committed views |
