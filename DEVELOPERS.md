@@ -35,6 +35,7 @@ result.
 | `make views` | the committed views rebuilt in `build/views/` |
 | `make signoff-build` | all of the above |
 | `make eco-source`, `make eco-synth` | the patched RTL and bench in `build/eco/src/`, their synthesis |
+| `make eco-run` | the ECO on the released routed top: `build/eco/eco.def` and `eco_report.json` |
 | `make eco-final`, `make eco-gds`, `make eco-views` | the ECO top's database, netlist, SPEF, GDS, LEF and Liberty in `build/eco/` |
 | `make eco-views-update` | the ECO top's views copied to `eco/views/` |
 | `make signoff-checks` | the project's own checks of release 1.0, listed in `scripts/signoff.mk` |
