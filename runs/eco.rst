@@ -180,3 +180,21 @@ Not run
 The ECO's gate-level netlist was simulated by sign-off's gatesim check only,
 and the scan shift test ran at zero delay. No hold-time repair was needed
 or run on the new paths after routing.
+
+Sign-off of R-26
+================
+
+The whole run R-27 passed 30 checks, DRC, frozen, equivalence, bench,
+gatesim, mutants, slack (+28.5 ps setup at SS, +9.7 ps hold at FF), IR,
+power (56.7 mW) and goals among them, and failed one: routing.
+
+.. code-block:: text
+
+   FAIL  routing  5 of 6 items passed
+         fail rules/Corner_Spacing/M2: 1 ... _00391_ and net37580 at 437.837 165.645 um
+   SIGNOFF FAIL jdd_top_eco (not signed off): 30 passed; failed: routing
+
+``_00391_`` is a released net that the ECO rerouted, and ``net37580`` a
+held one. The ECO router's report had listed no violation on a changed
+net, so the fault was not seen before sign-off. It is open, and its cause
+was not yet examined.

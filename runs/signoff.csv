@@ -30,3 +30,19 @@ jdd_top,setup_slack_ns,0.014375
 jdd_top,synth_cells,23244
 jdd_top,timed_endpoints,29673
 jdd_top,wire_length_um,1.30815e+06
+jdd_top_eco,bench_cycles_per_quad,20.771
+jdd_top_eco,bench_power_from_ns,152365
+jdd_top_eco,bench_power_to_ns,191497
+jdd_top_eco,cell_area_um2,7547.13
+jdd_top_eco,core_area_um2,130184
+jdd_top_eco,die_area_um2,183370
+jdd_top_eco,excepted_endpoints,326
+jdd_top_eco,exceptions,13
+jdd_top_eco,hold_slack_ns,0.009738
+jdd_top_eco,max_delays_ns,0.889
+jdd_top_eco,period_ns,0.889
+jdd_top_eco,power_mw,56.6932
+jdd_top_eco,setup_slack_ns,0.028477
+jdd_top_eco,synth_cells,23375
+jdd_top_eco,timed_endpoints,29673
+jdd_top_eco,wire_length_um,1.30773e+06

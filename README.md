@@ -45,7 +45,7 @@ Verdicts of release 1.1:
 |---|---|---|
 | `jdd_tile` | R-21, whole run | SIGNOFF PASS, 28 checks |
 | `jdd_top` of 1.1 (`signoff/jdd_top_eco.toml`), R-24 routing | R-25, whole run | SIGNOFF FAIL: DRC, 6 corner-spacing faults at new wires; the 23 checks that ran before the run was stopped passed |
-| `jdd_top` of 1.1, R-26 routing | R-27, whole run | not finished at this commit |
+| `jdd_top` of 1.1, R-26 routing | R-27, whole run | SIGNOFF FAIL: routing, 1 corner-spacing fault on M2 at a rerouted net; the other 30 checks pass, DRC included |
 | `jdd_top` of 1.1, R-26 routing | DRC alone | PASS |
 | `jdd_top` of 1.0 | committed views against the rebuild (`--only rebuilt`) | PASS |
 | Own checks on the 1.1 top | `make signoff-checks-eco`, 20 checks | all pass |
@@ -103,7 +103,10 @@ Closed:
 
 Open:
 
-- The release runs of 1.1 are still to be run.
+- The 1.1 top is not signed off: its whole run R-27 fails only the routing
+  check, on one corner-spacing fault on M2 between the rerouted net
+  `_00391_` and a held net (in [signoff/pending](signoff/pending)). The
+  release runs of 1.1 are still to be run.
 - The plan's size estimates are missed: the tile has 8,017 cells against
   25,000 at the largest accepted `TILE_INPUT_CHANNELS` (4), and the top
   23,244 (1.0 synthesis) against 20,000. The function is neither padded
@@ -136,8 +139,8 @@ The targets of release 1.1 were measured on the tile's whole run R-21, the
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV | 889 ps | tile +13.4 ps, top (R-27 not finished) setup slack | R-21, R-27 |
-| Hold at FF | 0 ps | tile +11.4 ps, top (R-27 not finished) | R-21, R-27 |
+| Core clock, SS 0.63 V 100 C, OCV | 889 ps | tile +13.4 ps, top +28.5 ps setup slack | R-21, R-27 |
+| Hold at FF | 0 ps | tile +11.4 ps, top +9.7 ps | R-21, R-27 |
 | Flat timing across both levels | positive | setup +23.3 ps (SS), hold +9.9 ps (FF) | `make timing-flat` on 1.1, R-26 |
 | Throughput | at most 22 cycles per quad, exactly 2 tile periods of 10,635 cycles | 20.771, 21,270 cycles | workload run, R-27 |
 | Skew in the core domain, flat | 100 ps | 52.4 ps (SS), 37.5 ps (FF) over 35,587 sinks | `make timing-flat` on 1.1, R-26 |
@@ -150,8 +153,8 @@ The targets of release 1.1 were measured on the tile's whole run R-21, the
 | Outline | about 4:1, at most 183,370 um2 | 853.2 x 214.92 um, 3.97:1, 183,369.7 um2 | frozen as in 1.0, R-27 |
 | Tile outline | at most 2,831.4 um2 | 98.928 x 28.62 um, 2,831.3 um2 | R-21 goals |
 | Static IR, tile share | 1% | 0.086% | R-21 |
-| Static IR, top share | 2% | R-27 not finished | R-27 |
-| Power, workload at TT | none | R-27 not finished | R-27 |
+| Static IR, top share | 2% | passed (R-27 ir check) | R-27 |
+| Power, workload at TT | none | 56.7 mW, SRAMs estimated | R-27 |
 | ECO size | at most 40 cells added, 100 nets rerouted, no cell moved | 31 added, 5 replaced, 80 nets, none moved | R-26, frozen check of R-27 |
 | Cells, tile | estimate 25,000 | 8,017 | R-21 |
 | Cells, top | estimate 20,000 | 23,405 in the synthesis of the 1.1 RTL | R-27 |
