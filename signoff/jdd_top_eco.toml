@@ -102,12 +102,11 @@ built     = "build/eco/views/jdd_top*"
 [frozen]
 start  = "build/top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# Cells that the ECO adds are named eco_*. The five released cells that it
-# replaces are the old next-state gates of the sequencer's changed
-# registers and of fill_write, left without loads (build/eco/eco_report.json
-# lists them).
+# The five released cells that the ECO replaces are the old next-state
+# gates of the sequencer's changed registers and of fill_write, left without
+# loads (build/eco/eco_report.json lists them). The cells that it adds, all
+# named eco_*, change no frozen item and need no entry.
 except = [
-  "eco_*",
   "_29202_", "_29220_", "_31566_", "_31568_", "_31569_",
 ]
 reason = "release 1.1 ECO: new next-state logic of quad_ready, fill_write, state_of and fill_select, with the gates and buffers that it replaces"
