@@ -580,8 +580,37 @@ odb.write_def(block, unrouted_def)
 log(f"{len(changed_nets)} nets to route, written {unrouted_def}")
 
 # Every other net is held as special wiring, which the router keeps as it
-# is. Its wiring is spliced back into the DEF afterwards.
+# is. Its wiring is spliced back into the DEF afterwards. The path iterator
+# leaves out a wire's patches (RECT in the DEF), and the router must see them
+# to keep line-end and corner spacing, so they are read from the DEF itself.
+patch_pattern = re.compile(r"^\s*(?:\+ ROUTED|NEW)\s+(\S+)\s+(?:TAPER\s+)?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+"
+                           r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+patches = {}
+with open(unrouted_def) as text:
+    inside = False
+    current = None
+    for line in text:
+        if line.startswith("NETS "):
+            inside = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not inside:
+            continue
+        if line.lstrip().startswith("- "):
+            current = line.split()[1]
+        elif " RECT " in line:
+            match = patch_pattern.match(line)
+            if match is None:
+                fail(f"unparsed patch in {unrouted_def}: {line.strip()}")
+            layer_name, x, y, dx_min, dy_min, dx_max, dy_max = match.groups()
+            x, y = int(x), int(y)
+            patches.setdefault(current, []).append(
+                (layer_name, x + int(dx_min), y + int(dy_min), x + int(dx_max), y + int(dy_max)))
+log(f"{sum(len(entry) for entry in patches.values())} wire patches read from {unrouted_def}")
+
 held = 0
+held_patches = 0
 for net in block.getNets():
     wire = net.getWire()
     if net.getName() in changed_nets or wire is None or net.isSpecial():
@@ -599,6 +628,12 @@ for net in block.getNets():
                 boxes.append((via, (shape.xMin() + shape.xMax()) // 2, (shape.yMin() + shape.yMax()) // 2))
             else:
                 boxes.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    for layer_name, *box in patches.get(net.getName(), []):
+        layer = db.getTech().findLayer(layer_name)
+        if layer is None:
+            fail(f"unknown layer {layer_name} in a patch of {net.getName()}")
+        boxes.append((layer, *box))
+        held_patches += 1
     special = odb.dbSWire_create(net, "ROUTED")
     for box in boxes:
         if len(box) == 3:
@@ -608,41 +643,35 @@ for net in block.getNets():
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
-log(f"{held} nets held")
+if held_patches + sum(len(patches.get(name, [])) for name in changed_nets) != sum(len(entry) for entry in patches.values()):
+    fail("some wire patches belong to no held or changed net")
+log(f"{held} nets held, with {held_patches} patches")
 
 # The held design goes to the layout tool's router, which reads the DEF in
 # a session of its own (flow/eco_route.tcl) and keeps special wiring as it
 # is. OpenROAD's own router left corner-to-corner spacing faults on M2 and
 # M3 against held wires, which the deck finds and its check does not.
-scratch_def = setting("STAGE_DIR") + "/eco_scratch.def"
-routed_def = setting("STAGE_DIR") + "/eco_routed_scratch.def"
-drc_report = setting("STAGE_DIR") + "/eco_route_drc.rpt"
-odb.write_def(block, scratch_def)
-route_env = dict(os.environ, INPUT_DEF=scratch_def, OUTPUT_DEF=routed_def, DRC_REPORT=drc_report)
-with open(setting("STAGE_DIR") + "/eco_route.log", "w") as route_log:
-    status = subprocess.run(shlex.split(setting("ROUTE_RUN")) + [setting("ROUTE_SCRIPT")], env=route_env,
-                            stdout=route_log, stderr=subprocess.STDOUT).returncode
-if status != 0 or not os.path.isfile(routed_def):
-    fail(f"routing of the changed nets failed, see {setting('STAGE_DIR')}/eco_route.log")
+#
 # The router also reports the held wires among themselves, cut into special
 # pieces (minimum area, corners), which the splice gives back unchanged.
 # Only a violation that involves a changed net counts.
-violations = 0
-held_only = 0
-for line in open(drc_report):
-    if line.strip().startswith("srcs:"):
-        sources = {source[4:] for source in line.split()[1:] if source.startswith("net:")}
-        if sources & changed_nets or not sources:
-            violations += 1
-        else:
-            held_only += 1
-log(f"routed the changed nets: {violations} violations on them, {held_only} among held wires alone")
-if violations:
-    fail(f"{violations} routing violations on the changed nets, see {drc_report}")
-
-# -----------------------------------------------------------------------------
-# Splice
-# -----------------------------------------------------------------------------
+def violations_in(report, nets):
+    found = []
+    entry = None
+    for line in open(report):
+        text = line.strip()
+        if text.startswith("violation type:"):
+            entry = {"type": text.split(":", 1)[1].strip(), "nets": set()}
+        elif text.startswith("srcs:") and entry is not None:
+            entry["nets"] = {source[4:] for source in text.split()[1:] if source.startswith("net:")}
+        elif text.startswith("bbox") and entry is not None:
+            numbers = [float(value) for value in re.findall(r"-?[0-9]+\.?[0-9]*", text.split("on Layer")[0])]
+            entry["box"] = tuple(numbers[:4])
+            entry["layer"] = text.split("on Layer")[1].strip()
+            found.append(entry)
+            entry = None
+    ours = [entry for entry in found if entry["nets"] & nets or not entry["nets"]]
+    return ours, len(found) - len(ours)
 
 
 def net_entries(path):
@@ -666,35 +695,103 @@ def net_entries(path):
     return entries
 
 
-routed = net_entries(routed_def)
-unrouted_names = set()
-spliced = 0
-with open(unrouted_def) as source, open(setting("OUTPUT_DEF"), "w") as output:
-    inside = False
-    skipping = False
-    for line in source:
-        if line.startswith("NETS "):
-            inside = True
-        elif line.startswith("END NETS"):
-            inside = False
-        if inside and line.lstrip().startswith("- "):
-            name = line.split()[1]
-            skipping = False
-            if odb_name := name.replace("\\", ""):
-                if odb_name in changed_nets or name in changed_nets:
+def splice(routed_def, output_def):
+    routed = net_entries(routed_def)
+    missing = set()
+    count = 0
+    with open(unrouted_def) as source, open(output_def, "w") as output:
+        inside = False
+        skipping = False
+        for line in source:
+            if line.startswith("NETS "):
+                inside = True
+            elif line.startswith("END NETS"):
+                inside = False
+            if inside and line.lstrip().startswith("- "):
+                name = line.split()[1]
+                skipping = False
+                if name.replace("\\", "") in changed_nets or name in changed_nets:
                     if name not in routed or not any("ROUTED" in piece for piece in routed[name]):
-                        unrouted_names.add(name)
+                        missing.add(name)
                     else:
                         output.writelines(routed[name])
-                        spliced += 1
+                        count += 1
                         skipping = True
                         continue
-        if skipping:
-            if line.rstrip().endswith(";"):
-                skipping = False
-            continue
-        output.write(line)
-log(f"spliced the wiring of {spliced} nets into {setting('OUTPUT_DEF')}")
+            if skipping:
+                if line.rstrip().endswith(";"):
+                    skipping = False
+                continue
+            output.write(line)
+    return count, missing
+
+
+# The router does not hold a new wire to corner and end-of-line spacing
+# against special wiring. Each round therefore checks the spliced layout,
+# where the held nets are ordinary wires again, around every changed net.
+# A fault found there becomes a routing blockage over its gap on that layer,
+# and the changed nets are routed again from scratch.
+dbu = block.getDbUnitsPerMicron()
+blockage_margin = int(float(setting("ROUTE_BLOCKAGE_MARGIN_UM")) * dbu)
+rounds = int(setting("ROUTE_ROUNDS"))
+check_nets = setting("STAGE_DIR") + "/eco_check_nets.txt"
+with open(check_nets, "w") as output:
+    output.write("\n".join(sorted(changed_nets)) + "\n")
+blockages = []
+for route_round in range(1, rounds + 1):
+    scratch_def = setting("STAGE_DIR") + f"/eco_scratch_{route_round}.def"
+    routed_def = setting("STAGE_DIR") + f"/eco_routed_scratch_{route_round}.def"
+    drc_report = setting("STAGE_DIR") + f"/eco_route_drc_{route_round}.rpt"
+    check_report = setting("STAGE_DIR") + f"/eco_check_{route_round}.rpt"
+    candidate_def = setting("STAGE_DIR") + f"/eco_candidate_{route_round}.def"
+    odb.write_def(block, scratch_def)
+
+    route_env = dict(os.environ, INPUT_DEF=scratch_def, OUTPUT_DEF=routed_def, DRC_REPORT=drc_report)
+    with open(setting("STAGE_DIR") + f"/eco_route_{route_round}.log", "w") as route_log:
+        status = subprocess.run(shlex.split(setting("ROUTE_RUN")) + [setting("ROUTE_SCRIPT")], env=route_env,
+                                stdout=route_log, stderr=subprocess.STDOUT).returncode
+    if status != 0 or not os.path.isfile(routed_def):
+        fail(f"routing of the changed nets failed, see {setting('STAGE_DIR')}/eco_route_{route_round}.log")
+    routed_faults, held_only = violations_in(drc_report, changed_nets)
+    log(f"round {route_round}: router reports {len(routed_faults)} violations on the changed nets, "
+        f"{held_only} among held wires alone")
+    if routed_faults:
+        fail(f"{len(routed_faults)} routing violations on the changed nets, see {drc_report}")
+
+    spliced, unrouted_names = splice(routed_def, candidate_def)
+    log(f"round {route_round}: spliced the wiring of {spliced} nets into {candidate_def}")
+
+    check_env = dict(os.environ, INPUT_DEF=candidate_def, CHECK_NETS=check_nets, CHECK_REPORT=check_report)
+    with open(setting("STAGE_DIR") + f"/eco_check_{route_round}.log", "w") as check_log:
+        status = subprocess.run(shlex.split(setting("ROUTE_RUN")) + [setting("CHECK_SCRIPT")], env=check_env,
+                                stdout=check_log, stderr=subprocess.STDOUT).returncode
+    if status != 0 or not os.path.isfile(check_report):
+        fail(f"check of the spliced wiring failed, see {setting('STAGE_DIR')}/eco_check_{route_round}.log")
+    faults, held_only = violations_in(check_report, changed_nets)
+    faults = list({(fault["type"], fault["layer"], fault["box"]): fault for fault in faults}.values())
+    log(f"round {route_round}: {len(faults)} violations on the changed nets in the spliced layout, "
+        f"{held_only} among held wires alone near them")
+    for fault in faults:
+        log(f"  {fault['type']} on {fault['layer']} at {fault['box']}: {' '.join(sorted(fault['nets']))}")
+    if not faults:
+        break
+    if route_round == rounds:
+        fail(f"{len(faults)} violations on the changed nets remain after {rounds} rounds, see {check_report}")
+
+    for fault in faults:
+        layer = db.getTech().findLayer(fault["layer"])
+        if layer is None:
+            fail(f"unknown layer {fault['layer']} in {check_report}")
+        x_min, y_min, x_max, y_max = (int(round(value * dbu)) for value in fault["box"])
+        blockages.append(odb.dbObstruction_create(block, layer, x_min - blockage_margin, y_min - blockage_margin,
+                                                  x_max + blockage_margin, y_max + blockage_margin))
+    for name in changed_nets:
+        wire = block.findNet(name).getWire()
+        if wire is not None:
+            odb.dbWire_destroy(wire)
+
+os.replace(candidate_def, setting("OUTPUT_DEF"))
+log(f"routing blockages used: {len(blockages)}")
 
 # Nets that need no wire join pins of one cell or a single pin.
 unrouted_names = {name for name in unrouted_names

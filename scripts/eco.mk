@@ -96,6 +96,9 @@ eco.layout      := CORNERS=slow,fast \
                    SIGNAL_LAYERS=M2-M7 \
                    CLOCK_LAYERS=M4-M7 \
                    ROUTE_SEED=0 \
+                   ROUTE_ROUNDS=4 \
+                   ROUTE_BLOCKAGE_MARGIN_UM=0.01 \
+                   CHECK_MARGIN_UM=1 \
                    THREADS=$(PNR_THREADS)
 
 eco_run_env      = $(eco.layout) \
@@ -108,10 +111,11 @@ eco_run_env      = $(eco.layout) \
                    LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' \
                    SDC_FILE=$(top.SDC_FILE) \
                    ROUTE_RUN='$(PNR_RUN)' \
-                   ROUTE_SCRIPT=flow/eco_route.tcl
+                   ROUTE_SCRIPT=flow/eco_route.tcl \
+                   CHECK_SCRIPT=flow/eco_check.tcl
 
 $(ECO_DIR)/eco.stamp: $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(ECO_SYNTH) $(ECO_REGISTERS) \
-                      flow/eco.py flow/eco_netlist.py flow/eco_route.tcl flow/checks.tcl \
+                      flow/eco.py flow/eco_netlist.py flow/eco_route.tcl flow/eco_check.tcl flow/checks.tcl \
                       $(top.SDC_FILE) $(top.MACRO_LEF) \
                       $(top.LIB_FILES_slow) $(top.LIB_FILES_fast) FORCE
 	$(call stamp,$(PNR_VERSION) $(eco_run_env))
