@@ -609,8 +609,13 @@ with open(unrouted_def) as text:
                 (layer_name, x + int(dx_min), y + int(dy_min), x + int(dx_max), y + int(dy_max)))
 log(f"{sum(len(entry) for entry in patches.values())} wire patches read from {unrouted_def}")
 
+# A new wire beside a port's net would change the pin's load in the block's
+# views, which must stay as released for every port except quad_ready. The
+# wires of the held port nets are therefore kept clear on their own layers.
 held = 0
 held_patches = 0
+keep_out = []
+port_margin = int(float(setting("PORT_KEEPOUT_UM")) * block.getDbUnitsPerMicron())
 for net in block.getNets():
     wire = net.getWire()
     if net.getName() in changed_nets or wire is None or net.isSpecial():
@@ -634,6 +639,11 @@ for net in block.getNets():
             fail(f"unknown layer {layer_name} in a patch of {net.getName()}")
         boxes.append((layer, *box))
         held_patches += 1
+    if net.getBTerms():
+        for box in boxes:
+            if len(box) == 5:
+                keep_out.append((box[0], box[1] - port_margin, box[2] - port_margin,
+                                 box[3] + port_margin, box[4] + port_margin))
     special = odb.dbSWire_create(net, "ROUTED")
     for box in boxes:
         if len(box) == 3:
@@ -643,6 +653,11 @@ for net in block.getNets():
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
+die = block.getDieArea()
+for layer, x_min, y_min, x_max, y_max in keep_out:
+    odb.dbObstruction_create(block, layer, max(x_min, die.xMin()), max(y_min, die.yMin()),
+                             min(x_max, die.xMax()), min(y_max, die.yMax()))
+log(f"{len(keep_out)} blockages keep the changed nets {setting('PORT_KEEPOUT_UM')} um clear of port nets")
 if held_patches + sum(len(patches.get(name, [])) for name in changed_nets) != sum(len(entry) for entry in patches.values()):
     fail("some wire patches belong to no held or changed net")
 log(f"{held} nets held, with {held_patches} patches")

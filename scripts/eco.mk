@@ -99,6 +99,7 @@ eco.layout      := CORNERS=slow,fast \
                    ROUTE_ROUNDS=4 \
                    ROUTE_BLOCKAGE_MARGIN_UM=0.01 \
                    CHECK_MARGIN_UM=1 \
+                   PORT_KEEPOUT_UM=0.3 \
                    THREADS=$(PNR_THREADS)
 
 eco_run_env      = $(eco.layout) \
