@@ -48,6 +48,9 @@ R-22   cells placed on any filler site            34       8        85      2 sh
 R-23   filler sites clear of M1 and M2 wires      34       8        85      clean
 R-24   released AND3 of ``quad_ready`` kept       31       5        80      clean
 R-26   changed nets routed by the layout tool     31       5        80      clean
+R-28   spliced layout checked, fault blocked      31       5        80      1 short
+R-29   held wires keep their patches              31       5        80      clean
+R-30   changed nets clear of port nets            31       5        80      clean
 =====  =========================================  =======  =======  ======  ============
 
 R-22 placed each new cell on the filler sites nearest its loads. Two new
@@ -95,7 +98,7 @@ and the cells and nets are those of R-24.
 ECO of release 1.1
 ==================
 
-R-26 is the ECO of release 1.1, with the cells of R-24. It added the
+R-30 is the ECO of release 1.1, with the cells of R-24. It added the
 following cells, and no released cell moved.
 
 =====================================  =====  ==========================================
@@ -114,7 +117,8 @@ other than ``quad_ready``, input A of ``_44092_`` (the AND3 before
 load each. The 80 rerouted nets are the 31 new ones and every released net
 whose pins changed. Every other net was held as special wiring while the
 router ran, and only the changed nets' wiring was spliced into the DEF.
-The router's last round had no violation, and the stage took 396 s.
+The router's only round had no violation, nor had the check of the spliced
+layout, and the stage took 298 s.
 
 Timing
 ======
@@ -158,7 +162,7 @@ by the new cells. Other pins may move only by the coupling of their nets
 to the new wires, at most 1.5 ps on a table entry, 0.005 fF on a
 capacitance and 0.1% on a table index. R-24 passed at both corners, with
 1.12 ps as the largest move on another pin. R-26, routed by the other
-router, fails on one pin at both corners.
+router, failed on one pin at both corners.
 
 .. code-block:: text
 
@@ -168,11 +172,11 @@ router, fails on one pin at both corners.
         at entry 0 (4.091 -> 4.096) (not allowed)
    DIFF pin prdata[18] arc pclk rising_edge #1 cell_fall: table index_2 differ (not allowed)
 
-A new wire runs beside the net of ``prdata[18]``, whose pin capacitance
-grows by 0.005 fF (0.12%), and the view's table indices follow it. Every
-other arc of R-26 lies within the tolerances, the largest move 1.09 ps.
-The miss stands in ``signoff/pending`` as ``eco_liberty_compare``. The
-tolerances were not widened to take it in.
+A new wire ran beside the net of ``prdata[18]``, whose pin capacitance
+grew by 0.005 fF (0.12%), and the view's table indices followed it. The
+tolerances were not widened to take it in. R-30 keeps the new wires clear
+of port nets (see the routing fault of R-27 below) and passes at both
+corners, the largest move on another pin 1.09 ps at SS.
 
 Not run
 =======
@@ -196,5 +200,41 @@ power (56.7 mW) and goals among them, and failed one: routing.
 
 ``_00391_`` is a released net that the ECO rerouted, and ``net37580`` a
 held one. The ECO router's report had listed no violation on a changed
-net, so the fault was not seen before sign-off. It is open, and its cause
-was not yet examined.
+net, so the fault was not seen before sign-off.
+
+Routing fault of R-27
+=====================
+
+The two nets end on neighbouring pins of the released gate ``_29221_``
+(B2 and B3, 36 nm apart). In release 1.0 ``_00391_`` reached B2 from the
+west on M2 and ran past B3's landing. R-26 reached B2 from the east and
+ended its M2 wire 22 nm from the patch that widens B3's landing.
+
+R-28 added a check of the spliced layout after each routing round, over
+every changed net's wiring with a margin of 1 um, in which the held nets
+are ordinary wires again. It found the fault of R-27 and an end-of-line
+fault at the same place. A routing blockage over the gap then made the
+router short ``_00391_`` into the blockage, because B2 has its only access
+on that track.
+
+The cause lay in the held wiring. The path iterator that turned each held
+net into special wiring leaves out a wire's patches (``RECT`` in the DEF),
+so the router saw 104,107 fewer shapes than the layout holds. B3's landing
+looked 14 nm shorter, and every other patch was missing too. R-29 reads the
+patches from the DEF and holds them with the rest of each net. The router
+then reported no violation at all, where it had reported 66,220 among held
+wires alone, and the check of the spliced layout found none.
+
+R-29 still failed the Liberty comparison on ``prdata[18]``, as R-26 did.
+The rerouted net ``_05286_`` ran on M4 for 0.24 um at 96 nm from the
+port's net, which grew the pin's load by 0.005 fF. R-30 keeps the changed
+nets 0.3 um clear of every held port net on its own layers, by routing
+blockages in the routing session only, and the comparison passes at both
+corners.
+
+.. code-block:: text
+
+   slow: PASS liberty compare: 1071 pins and 2125 arcs ... (largest 1.090):
+         5 allowed, 0 not allowed, 0 over budget, 4309 within tolerance
+   fast: PASS liberty compare: 1071 pins and 2125 arcs ... (largest 0.360):
+         5 allowed, 0 not allowed, 0 over budget, 4279 within tolerance
