@@ -349,6 +349,11 @@ in which E is the ``clk`` edge on which the core takes the CONTROL write of
        corner-to-corner spacing faults where new wires from OpenROAD's
        router turn beside held wires, so the changed nets are routed by the
        layout tool's router, as both levels of release 1.0 were (R-26).
+       R-27 still found one such fault. The held wires had lost their
+       patches when made special, so every patch is now held too, and the
+       spliced layout is checked around each changed net (R-29). New wires
+       keep clear of port nets, which a new wire beside ``prdata[18]`` had
+       loaded by 0.005 fF (R-30).
    * - E4
      - ECO views committed beside those of release 1.0 break the rebuilt
        check of release 1.0's sign-off.

@@ -382,13 +382,14 @@ Check                              Result
 =================================  ============================================================
 Sign-off's frozen check            Ports, pins, pin order, outline, clock tree and placement
                                    as in 1.0; 31 cells added, 5 replaced, none moved
-Liberty arcs, SS and FF            ``quad_ready`` within 0.15 ps of 1.0. Every other arc within
-                                   1.5 ps (largest 1.12 ps, the ``quad_valid`` hold arc at SS),
+Liberty arcs, SS and FF            ``quad_ready`` within 0.40 ps of 1.0. Every other arc within
+                                   1.5 ps (largest 1.09 ps, the ``quad_valid`` hold arc at SS),
                                    every pin capacitance within 0.005 fF
 LEF                                Outline, pins and obstructions from the same routed layout
 =================================  ============================================================
 
 The arcs of other pins move only because their nets couple to the new
 wires. The ECO, its runs and the new paths' slack are recorded in the run
-record Release 1.1 ECO (runs R-22 to R-24).
+record Release 1.1 ECO (runs R-22 to R-31). The new wires keep 0.3 um
+from the wires of every other port's net on their own layers.
 

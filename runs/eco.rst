@@ -123,7 +123,7 @@ layout, and the stage took 298 s.
 Timing
 ======
 
-The new paths of R-26 were timed flat with extracted parasitics at both
+The new paths of R-30 were timed flat with extracted parasitics at both
 levels (``make eco-paths``), each mode and corner in a session of its own.
 Their worst slacks are given in the following table, in ps.
 
@@ -133,16 +133,16 @@ Path                                     func SS   func FF   shift SS  shift FF
 To ``quad_ready``, setup                 +198.9    +515.1    +9309.9   +9626.1
 To ``quad_ready``, hold                  +199.9    +83.2     +199.9    +83.2
 To ``fill_write``, setup                 +579.2    +711.9    +9690.2   +9822.9
-To ``fill_write``, hold                  +83.4     +34.2     +83.4     +34.2
+To ``fill_write``, hold                  +84.3     +34.6     +84.3     +34.6
 To the sequencer, setup                  +136.1    +482.2    +9247.1   +9593.2
-To the sequencer, hold                   +70.3     +32.0     +70.3     +32.0
+To the sequencer, hold                   +71.2     +32.4     +71.2     +32.4
 =======================================  ========  ========  ========  ========
 
 The worst setup path to ``quad_ready`` starts at the run-enable register,
 whose next value crosses the band behind an isolation buffer. The path from
 ``quad_valid`` to ``quad_ready`` is the released one.
 
-The ``quad_ready`` arc of the Liberty views moved by +0.39 ps at SS and
+The ``quad_ready`` arc of the Liberty views moved by +0.40 ps at SS and
 +0.19 ps at FF. In the flat sessions its port slack in mode func is +55.2 ps
 at SS and +227.4 ps at FF, against +55.7 ps and +233.2 ps for release 1.0,
 and its hold slack +247.2 ps and +136.0 ps against +247.0 ps and +141.4 ps.
@@ -150,8 +150,9 @@ Flat timing of the whole ECO top gives +23.3 ps setup at SS and +9.9 ps hold
 at FF in mode func, every path group positive, with 52.4 ps of clock skew at
 SS and 37.5 ps at FF. R-24's netlist had given the port budgets another
 reference register, 20.7 ps later at SS, which moved the output budgets by
-up to 20.6 ps with every arrival unchanged. R-26's netlist gives the
-released reference back.
+up to 20.6 ps with every arrival unchanged. R-26's netlist, which R-30
+keeps, gives the released reference back. The setup slacks of R-30 equal
+R-26's, and its hold slacks are up to 0.9 ps better.
 
 Liberty against release 1.0
 ===========================
@@ -238,3 +239,22 @@ corners.
          5 allowed, 0 not allowed, 0 over budget, 4309 within tolerance
    fast: PASS liberty compare: 1071 pins and 2125 arcs ... (largest 0.360):
          5 allowed, 0 not allowed, 0 over budget, 4279 within tolerance
+
+Sign-off of R-30
+================
+
+The whole run R-31 on the layout of R-30 passed every check, and the own
+checks on the same layout passed all 20 (``make signoff-checks-eco``).
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 555 s
+   PASS  drc          3 of 3 items passed, 2386 s
+   PASS  routing      6 of 6 items passed, 5621 s
+   figures: ... setup_slack_ns=0.028477 hold_slack_ns=0.009738 power_mw=56.693
+   SIGNOFF PASS jdd_top_eco: 31 passed; not applicable: antenna, faults, record
+
+The own checks were run with the layout tool at four threads. The ECO
+stage's inputs include the thread count, so that make rebuilt ``eco.def``
+(but not ``final.def``, which sign-off read) during the run. The rebuilt
+database was not compared with the one of R-30.

@@ -46,6 +46,10 @@ R-24   top     ECO finished    +23.4      0         +10.1 FF   n/a       0      
 R-25   top     sign-off        n/a        n/a       n/a        n/a       6      72,911 of 178,774     eco
 R-26   top     ECO finished    +23.3      0         +9.9 FF    n/a       0      72,911 of 178,774     eco
 R-27   top     sign-off        +28.5      0         +9.7 FF    n/a       1      72,911 of 178,774     eco
+R-28   top     ECO route       n/a        n/a       n/a        n/a       1      n/a                   eco
+R-29   top     ECO finished    n/a        n/a       n/a        n/a       0      n/a                   eco
+R-30   top     ECO finished    +23.3      0         +9.9 FF    n/a       0      72,911 of 178,774     eco
+R-31   top     sign-off        +28.5      0         +9.7 FF    n/a       0      72,911 of 178,774     eco
 =====  ======  ==============  =========  ========  =========  ========  =====  ====================  ===============
 
 The Area column is taken from two reports. At placement (R-01 to R-03,

@@ -36,22 +36,22 @@ run enable is cleared: `quad_ready` now falls on the `clk` edge that takes
 the clearing write, the quad transferred on that edge is written, and a
 tile whose last quad was transferred is kept. In 1.0 such a quad, even a
 tile's last, could be discarded with the partial tile. The tile is the
-same as in 1.0. The figures below come from commit 11803aa and from runs
-R-20 to R-27 of [runs/runs.rst](runs/runs.rst).
+same as in 1.0. The figures below come from commit 67a573b and from runs
+R-20 to R-31 of [runs/runs.rst](runs/runs.rst).
 
 Verdicts of release 1.1:
 
 | Level | Run | Verdict |
 |---|---|---|
 | `jdd_tile` | R-21, whole run | SIGNOFF PASS, 28 checks |
-| `jdd_top` of 1.1 (`signoff/jdd_top_eco.toml`), R-24 routing | R-25, whole run | SIGNOFF FAIL: DRC, 6 corner-spacing faults at new wires; the 23 checks that ran before the run was stopped passed |
-| `jdd_top` of 1.1, R-26 routing | R-27, whole run | SIGNOFF FAIL: routing, 1 corner-spacing fault on M2 at a rerouted net; the other 30 checks pass, DRC included |
-| `jdd_top` of 1.1, R-26 routing | DRC alone | PASS |
+| `jdd_top` of 1.1 (`signoff/jdd_top_eco.toml`), ECO R-30 | R-31, whole run | SIGNOFF PASS, 31 checks |
+| `jdd_top` of 1.1, earlier ECO R-26 | R-27, whole run | SIGNOFF FAIL: routing, 1 corner-spacing fault on M2 at a rerouted net |
 | `jdd_top` of 1.0 | committed views against the rebuild (`--only rebuilt`) | PASS |
 | Own checks on the 1.1 top | `make signoff-checks-eco`, 20 checks | all pass |
 
-The release runs of 1.1 (`make signoff-release`) have not been run yet;
-those of 1.0 were R-18 and R-19, both SIGNOFF PASS.
+The release run of the 1.1 top (`make signoff-release`) has not been run
+yet; the tile's is R-32. Those of 1.0 were R-18 and R-19, both SIGNOFF
+PASS.
 
 The ECO ([runs/eco.rst](runs/eco.rst)) is the stage `make eco-run`
 (`flow/eco.py`). It takes the next-state logic of the eight changed
@@ -64,12 +64,12 @@ figures are given in the following table.
 | Cells added | 31 (26 gates, 4 isolation buffers, 1 repair buffer) | at most 40 |
 | Released cells replaced | 5 gates left without loads | listed in the frozen table |
 | Released cells moved | 0 | 0 |
-| Nets rerouted | 80, every other wire held | at most 100 |
+| Nets rerouted | 80, every other wire held with its patches, port nets kept 0.3 um clear | at most 100 |
 | New path to `quad_ready` (from the run-enable register) | +198.9 ps setup SS, +83.2 ps hold FF | positive |
-| New paths to the sequencer | +136.1 ps setup SS, +32.0 ps hold FF | positive |
-| New path to `fill_write` | +579.2 ps setup SS, +34.2 ps hold FF | positive |
-| `quad_ready` arc against 1.0 | +0.39 ps SS, +0.19 ps FF | within 10 ps |
-| Other Liberty arcs against 1.0 | at most 1.09 ps; `prdata[18]` pin capacitance +0.005 fF (0.12%) | within 1.5 ps, 0.005 fF, 0.1% (missed) |
+| New paths to the sequencer | +136.1 ps setup SS, +32.4 ps hold FF | positive |
+| New path to `fill_write` | +579.2 ps setup SS, +34.6 ps hold FF | positive |
+| `quad_ready` arc against 1.0 | +0.40 ps SS, +0.19 ps FF | within 10 ps |
+| Other Liberty arcs against 1.0 | at most 1.09 ps (SS), 0.36 ps (FF); no capacitance moved beyond 0.005 fF | within 1.5 ps, 0.005 fF, 0.1% |
 
 The release contains the RTL and bench of 1.0 with the patches in `eco/`
 that make applies to a copy, the ECO stage and its sign-off configuration
@@ -95,18 +95,24 @@ Closed:
   mode func, every path group positive, skew 52.4 ps (SS) and 37.5 ps (FF).
 - Scan shift and order on all 17 chains and the four-state reset check
   pass on the 1.1 top; the ECO added no flop.
+- The 1.1 top is signed off: its whole run R-31 on the ECO R-30 ends in
+  SIGNOFF PASS, with frozen, equivalence, bench, gate simulation, mutants,
+  slack (+28.5 ps setup at SS, +9.7 ps hold at FF), DRC and routing among
+  its 31 checks.
 - Sign-off's frozen check against the released layout: ports, pins, pin
-  order, outline, clock tree and placement are as in 1.0 (R-25, R-27).
+  order, outline, clock tree and placement are as in 1.0 (R-31).
+- The arc-by-arc Liberty comparison with 1.0 passes at SS and FF: only
+  `quad_ready` moves, and every other arc by at most 1.09 ps
+  (`make eco-liberty-compare`, R-30).
 - `make signoff` rebuilds the tile, the 1.0 top and the ECO, runs the own
   checks on the 1.1 top, a whole sign-off of the tile and of the 1.1 top,
   and holds 1.0's rebuild to its committed views.
 
 Open:
 
-- The 1.1 top is not signed off: its whole run R-27 fails only the routing
-  check, on one corner-spacing fault on M2 between the rerouted net
-  `_00391_` and a held net (in [signoff/pending](signoff/pending)). The
-  release runs of 1.1 are still to be run.
+- The release run of the 1.1 top is still to be run (about 95 minutes).
+  `make signoff` of 1.1 has not been run end to end from a clean clone;
+  its parts were run one by one on this build.
 - The plan's size estimates are missed: the tile has 8,017 cells against
   25,000 at the largest accepted `TILE_INPUT_CHANNELS` (4), and the top
   23,244 (1.0 synthesis) against 20,000. The function is neither padded
@@ -116,16 +122,10 @@ Open:
   (`make mutant-induction`; 99 for `pclk` of at least two `clk` periods),
   since the equivalence tool gives no answer on them (`make mutant-proofs`
   fails). Sign-off's mutants check on the 1.1 RTL leaves the same two.
-- The arc-by-arc Liberty comparison with 1.0 (`make eco-liberty-compare`,
-  own check) fails on one pin: a rerouted ECO net runs beside the net of
-  `prdata[18]`, whose pin capacitance grows by 0.005 fF (0.12%), over the
-  0.005 fF and 0.1% allowed to pins other than `quad_ready`. Every other
-  arc is within 1.09 ps. It stands in [signoff/pending](signoff/pending).
 - The ECO's goals on added cells and rerouted nets were set after a trial
-  route. The first whole run of the 1.1 top, R-25, failed DRC on six
-  corner-to-corner spacing faults at new wires from OpenROAD's router; the
-  changed nets are now routed by the layout tool's router, and a DRC-only
-  run on that layout passed.
+  route. The whole runs R-25 and R-27 of earlier ECO layouts failed on
+  spacing faults at new wires, because the held wires had lost their
+  patches in the routing session ([runs/eco.rst](runs/eco.rst)).
 - Top-level timing, power and IR rest on the typical-only SRAM model and
   are estimates. The DRC check leaves 140,224 markers in 13 rules that
   stock blocks break too unjudged.
@@ -135,29 +135,29 @@ Open:
 ## Targets
 
 The targets of release 1.1 were measured on the tile's whole run R-21, the
-1.1 top's whole run R-27 and the own checks on the 1.1 top (R-26).
+1.1 top's whole run R-31 and the own checks on the 1.1 top (R-30).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV | 889 ps | tile +13.4 ps, top +28.5 ps setup slack | R-21, R-27 |
-| Hold at FF | 0 ps | tile +11.4 ps, top +9.7 ps | R-21, R-27 |
-| Flat timing across both levels | positive | setup +23.3 ps (SS), hold +9.9 ps (FF) | `make timing-flat` on 1.1, R-26 |
-| Throughput | at most 22 cycles per quad, exactly 2 tile periods of 10,635 cycles | 20.771, 21,270 cycles | workload run, R-27 |
-| Skew in the core domain, flat | 100 ps | 52.4 ps (SS), 37.5 ps (FF) over 35,587 sinks | `make timing-flat` on 1.1, R-26 |
-| Path group shuffle to tile | positive | +137.1 ps setup (SS), +55.3 ps hold (FF) | `make timing-flat` on 1.1, R-26 |
-| Path group tile to reduction | positive | +114.9 ps setup (SS), +51.6 ps hold (FF) | `make timing-flat` on 1.1, R-26 |
-| Path group pass-through | positive | +66.0 ps setup (SS), +9.9 ps hold (FF) | `make timing-flat` on 1.1, R-26 |
-| SLVT share | 28% of cells | tile 15.2%, top 23.7% | `make timing-targets` on 1.1, R-26 |
+| Core clock, SS 0.63 V 100 C, OCV | 889 ps | tile +13.4 ps, top +28.5 ps setup slack | R-21, R-31 |
+| Hold at FF | 0 ps | tile +11.4 ps, top +9.7 ps | R-21, R-31 |
+| Flat timing across both levels | positive | setup +23.3 ps (SS), hold +9.9 ps (FF) | `make timing-flat` on 1.1, R-30 |
+| Throughput | at most 22 cycles per quad, exactly 2 tile periods of 10,635 cycles | 20.771, 21,270 cycles | workload run, R-31 |
+| Skew in the core domain, flat | 100 ps | 52.4 ps (SS), 37.5 ps (FF) over 35,587 sinks | `make timing-flat` on 1.1, R-30 |
+| Path group shuffle to tile | positive | +137.1 ps setup (SS), +55.3 ps hold (FF) | `make timing-flat` on 1.1, R-30 |
+| Path group tile to reduction | positive | +114.9 ps setup (SS), +51.6 ps hold (FF) | `make timing-flat` on 1.1, R-30 |
+| Path group pass-through | positive | +66.0 ps setup (SS), +9.9 ps hold (FF) | `make timing-flat` on 1.1, R-30 |
+| SLVT share | 28% of cells | tile 15.2%, top 23.7% | `make timing-targets` on 1.1, R-30 |
 | Tile utilization | 57 to 62% | 60.1% routed | `make check-tile-final` |
 | Channels between tiles | at most 10 um | 8.208 um | `make check-top-floorplan` |
-| Outline | about 4:1, at most 183,370 um2 | 853.2 x 214.92 um, 3.97:1, 183,369.7 um2 | frozen as in 1.0, R-27 |
+| Outline | about 4:1, at most 183,370 um2 | 853.2 x 214.92 um, 3.97:1, 183,369.7 um2 | frozen as in 1.0, R-31 |
 | Tile outline | at most 2,831.4 um2 | 98.928 x 28.62 um, 2,831.3 um2 | R-21 goals |
 | Static IR, tile share | 1% | 0.086% | R-21 |
-| Static IR, top share | 2% | passed (R-27 ir check) | R-27 |
-| Power, workload at TT | none | 56.7 mW, SRAMs estimated | R-27 |
-| ECO size | at most 40 cells added, 100 nets rerouted, no cell moved | 31 added, 5 replaced, 80 nets, none moved | R-26, frozen check of R-27 |
+| Static IR, top share | 2% | passed (R-31 ir check) | R-31 |
+| Power, workload at TT | none | 56.7 mW, SRAMs estimated | R-31 |
+| ECO size | at most 40 cells added, 100 nets rerouted, no cell moved | 31 added, 5 replaced, 80 nets, none moved | R-30, frozen check of R-31 |
 | Cells, tile | estimate 25,000 | 8,017 | R-21 |
-| Cells, top | estimate 20,000 | 23,405 in the synthesis of the 1.1 RTL | R-27 |
+| Cells, top | estimate 20,000 | 23,405 in the synthesis of the 1.1 RTL | R-31 |
 
 ## Test
 
