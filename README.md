@@ -37,21 +37,22 @@ the clearing write, the quad transferred on that edge is written, and a
 tile whose last quad was transferred is kept. In 1.0 such a quad, even a
 tile's last, could be discarded with the partial tile. The tile is the
 same as in 1.0. The figures below come from commit 67a573b and from runs
-R-20 to R-31 of [runs/runs.rst](runs/runs.rst).
+R-20 to R-32 of [runs/runs.rst](runs/runs.rst).
 
 Verdicts of release 1.1:
 
 | Level | Run | Verdict |
 |---|---|---|
 | `jdd_tile` | R-21, whole run | SIGNOFF PASS, 28 checks |
+| `jdd_tile` | R-32, release run | SIGNOFF PASS, 29 checks |
 | `jdd_top` of 1.1 (`signoff/jdd_top_eco.toml`), ECO R-30 | R-31, whole run | SIGNOFF PASS, 31 checks |
 | `jdd_top` of 1.1, earlier ECO R-26 | R-27, whole run | SIGNOFF FAIL: routing, 1 corner-spacing fault on M2 at a rerouted net |
 | `jdd_top` of 1.0 | committed views against the rebuild (`--only rebuilt`) | PASS |
 | Own checks on the 1.1 top | `make signoff-checks-eco`, 20 checks | all pass |
 
 The release run of the 1.1 top (`make signoff-release`) has not been run
-yet; the tile's is R-32. Those of 1.0 were R-18 and R-19, both SIGNOFF
-PASS.
+yet; the tile's, R-32, passed. Those of 1.0 were R-18 and R-19, both
+SIGNOFF PASS.
 
 The ECO ([runs/eco.rst](runs/eco.rst)) is the stage `make eco-run`
 (`flow/eco.py`). It takes the next-state logic of the eight changed
