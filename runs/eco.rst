@@ -257,4 +257,32 @@ checks on the same layout passed all 20 (``make signoff-checks-eco``).
 The own checks were run with the layout tool at four threads. The ECO
 stage's inputs include the thread count, so that make rebuilt ``eco.def``
 (but not ``final.def``, which sign-off read) during the run. The rebuilt
-database was not compared with the one of R-30.
+database was not compared with the one of R-30 during that run.
+
+``make eco-build`` at the stage's eight threads then ran the ECO stage
+again (351 s). Its ``eco.def`` came out equal in content to R-30's, so make
+redid none of the later stages, and the MD5 sums of ``final.def``,
+``final.gds``, ``final.v``, the LEF and both Liberty views equal those
+taken from R-30 before the own checks.
+
+Release run R-33
+================
+
+The release run of the 1.1 top, ``signoff run signoff/jdd_top_eco.toml -j 8
+--release`` on the layout of R-30 (commit 29c73ad, the database rebuilt
+above), passed all 32 judged checks, the record among them, in 101.7
+minutes. Its figures equal those of R-31 in every digit that the record
+keeps. Its DRC check ran the deck on 379 windows and left 140,226 markers
+in the 13 unjudged stock-block rules, against 140,224 in R-31 on the same
+layout. Where the two markers come from was not looked into, since R-31's
+reports were overwritten by this run.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 546 s
+   PASS  drc          3 of 3 items passed, 2667 s
+   PASS  slack        36 of 36 items passed, 4726 s
+   PASS  routing      6 of 6 items passed, 6074 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... setup_slack_ns=0.028477 hold_slack_ns=0.009738 power_mw=56.693
+   SIGNOFF PASS jdd_top_eco: 32 passed; not applicable: antenna, faults

@@ -37,7 +37,7 @@ the clearing write, the quad transferred on that edge is written, and a
 tile whose last quad was transferred is kept. In 1.0 such a quad, even a
 tile's last, could be discarded with the partial tile. The tile is the
 same as in 1.0. The figures below come from commit 67a573b and from runs
-R-20 to R-32 of [runs/runs.rst](runs/runs.rst).
+R-20 to R-33 of [runs/runs.rst](runs/runs.rst).
 
 Verdicts of release 1.1:
 
@@ -46,13 +46,14 @@ Verdicts of release 1.1:
 | `jdd_tile` | R-21, whole run | SIGNOFF PASS, 28 checks |
 | `jdd_tile` | R-32, release run | SIGNOFF PASS, 29 checks |
 | `jdd_top` of 1.1 (`signoff/jdd_top_eco.toml`), ECO R-30 | R-31, whole run | SIGNOFF PASS, 31 checks |
+| `jdd_top` of 1.1, ECO R-30 | R-33, release run | SIGNOFF PASS, 32 checks |
 | `jdd_top` of 1.1, earlier ECO R-26 | R-27, whole run | SIGNOFF FAIL: routing, 1 corner-spacing fault on M2 at a rerouted net |
 | `jdd_top` of 1.0 | committed views against the rebuild (`--only rebuilt`) | PASS |
 | Own checks on the 1.1 top | `make signoff-checks-eco`, 20 checks | all pass |
 
-The release run of the 1.1 top (`make signoff-release`) has not been run
-yet; the tile's, R-32, passed. Those of 1.0 were R-18 and R-19, both
-SIGNOFF PASS.
+Both release runs of 1.1 passed: the tile's R-32 and the top's R-33, on
+the layout of R-30 rebuilt by make with equal MD5 sums. Those of 1.0 were
+R-18 and R-19, both SIGNOFF PASS.
 
 The ECO ([runs/eco.rst](runs/eco.rst)) is the stage `make eco-run`
 (`flow/eco.py`). It takes the next-state logic of the eight changed
@@ -111,9 +112,10 @@ Closed:
 
 Open:
 
-- The release run of the 1.1 top is still to be run (about 95 minutes).
-  `make signoff` of 1.1 has not been run end to end from a clean clone;
-  its parts were run one by one on this build.
+- `make signoff` of 1.1 has not yet been run end to end from a clean
+  clone. A clean clone's build (`make signoff-build-eco`, 13 minutes)
+  gave the same DEF, netlist and views of the tile, the 1.0 top and the
+  ECO as this build, and its own checks passed all 20.
 - The plan's size estimates are missed: the tile has 8,017 cells against
   25,000 at the largest accepted `TILE_INPUT_CHANNELS` (4), and the top
   23,244 (1.0 synthesis) against 20,000. The function is neither padded
