@@ -131,3 +131,43 @@ of 1,892 windows, and the mutants check the same three survivors (see the
 design review). The record compared was that of R-12 and R-14, within 2%
 of every figure; it was not rewritten, because a release run can't write
 it.
+
+Release 1.1 from a clean clone
+==============================
+
+Release 1.1 was rebuilt from a fresh clone of commit 29c73ad with
+``build/`` linked to a new, empty folder. ``make signoff-build-eco`` built
+the tile, the 1.0 top and the ECO in 13.0 minutes, while the working
+build's ECO stage ran beside it. ``make signoff`` then ran to its end with
+exit status 0 in 107.3 minutes (own checks, whole runs R-34 and R-35, and
+the partial run of the 1.0 configuration).
+
+The clean build equals the working one: the MD5 sums of the tile's and the
+1.0 top's final DEF, and of the ECO's final DEF, netlist, LEF and both
+Liberty views, are the same. The ECO's GDS differs only in the time stamps
+of its library and structure records (1,452 bytes, same length).
+
+===================================  ====================================================
+Step                                 Result
+===================================  ====================================================
+Own checks (20)                      all passed, the same figures as on R-30
+R-34, tile, whole run                SIGNOFF PASS, 28 checks, 679 s; figures as R-21
+R-35, 1.1 top, whole run             SIGNOFF PASS, 31 checks, routing last at 5,514 s
+1.0 top, ``--only rebuilt``          PASS, 3 of 3 items: the 1.0 rebuild equals its committed views
+Record                               rewritten with equal figures: runs/signoff.csv unchanged
+===================================  ====================================================
+
+.. code-block:: text
+
+   own checks: all 20 passed
+   SIGNOFF PASS jdd_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   PASS  frozen       7 of 7 items passed, 476 s
+   PASS  drc          3 of 3 items passed, 2506 s
+   PASS  routing      6 of 6 items passed, 5514 s
+   figures: ... setup_slack_ns=0.028477 hold_slack_ns=0.009738 power_mw=56.693
+   SIGNOFF PASS jdd_top_eco: 31 passed; not applicable: antenna, faults, record
+   PASS  rebuilt      3 of 3 items passed, 3 s
+
+The top's DRC check left 140,226 markers in the 13 unjudged stock-block
+rules, as in R-33. The release runs of 1.1 (R-32, R-33) were run on the
+working build, whose layouts the clean clone reproduced.

@@ -52,6 +52,8 @@ R-30   top     ECO finished    +23.3      0         +9.9 FF    n/a       0      
 R-31   top     sign-off        +28.5      0         +9.7 FF    n/a       0      72,911 of 178,774     eco
 R-32   tile    release         +13.4      0         +11.4 FF   0         0      1,613 of 2,701        eco
 R-33   top     release         +28.5      0         +9.7 FF    n/a       0      72,911 of 178,774     eco
+R-34   tile    sign-off        +13.4      0         +11.4 FF   0         0      1,613 of 2,701        clean_rebuild
+R-35   top     sign-off        +28.5      0         +9.7 FF    n/a       0      72,911 of 178,774     clean_rebuild
 =====  ======  ==============  =========  ========  =========  ========  =====  ====================  ===============
 
 The Area column is taken from two reports. At placement (R-01 to R-03,

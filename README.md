@@ -36,8 +36,9 @@ run enable is cleared: `quad_ready` now falls on the `clk` edge that takes
 the clearing write, the quad transferred on that edge is written, and a
 tile whose last quad was transferred is kept. In 1.0 such a quad, even a
 tile's last, could be discarded with the partial tile. The tile is the
-same as in 1.0. The figures below come from commit 67a573b and from runs
-R-20 to R-33 of [runs/runs.rst](runs/runs.rst).
+same as in 1.0. The figures below come from the layouts of commit 67a573b
+and from runs R-20 to R-35 of [runs/runs.rst](runs/runs.rst); R-33 to R-35
+ran at commit 29c73ad, whose layouts are the same.
 
 Verdicts of release 1.1:
 
@@ -47,6 +48,7 @@ Verdicts of release 1.1:
 | `jdd_tile` | R-32, release run | SIGNOFF PASS, 29 checks |
 | `jdd_top` of 1.1 (`signoff/jdd_top_eco.toml`), ECO R-30 | R-31, whole run | SIGNOFF PASS, 31 checks |
 | `jdd_top` of 1.1, ECO R-30 | R-33, release run | SIGNOFF PASS, 32 checks |
+| `jdd_tile` and `jdd_top` of 1.1, clean clone | R-34 and R-35, whole runs of `make signoff` | SIGNOFF PASS, 28 and 31 checks |
 | `jdd_top` of 1.1, earlier ECO R-26 | R-27, whole run | SIGNOFF FAIL: routing, 1 corner-spacing fault on M2 at a rerouted net |
 | `jdd_top` of 1.0 | committed views against the rebuild (`--only rebuilt`) | PASS |
 | Own checks on the 1.1 top | `make signoff-checks-eco`, 20 checks | all pass |
@@ -108,14 +110,13 @@ Closed:
   (`make eco-liberty-compare`, R-30).
 - `make signoff` rebuilds the tile, the 1.0 top and the ECO, runs the own
   checks on the 1.1 top, a whole sign-off of the tile and of the 1.1 top,
-  and holds 1.0's rebuild to its committed views.
+  and holds 1.0's rebuild to its committed views. Run from a clean clone of
+  commit 29c73ad it ended with every step passing (R-34, R-35) in about two
+  hours, and its DEF, netlists and views equal those of the working build
+  ([runs/clean_rebuild.rst](runs/clean_rebuild.rst)).
 
 Open:
 
-- `make signoff` of 1.1 has not yet been run end to end from a clean
-  clone. A clean clone's build (`make signoff-build-eco`, 13 minutes)
-  gave the same DEF, netlist and views of the tile, the 1.0 top and the
-  ECO as this build, and its own checks passed all 20.
 - The plan's size estimates are missed: the tile has 8,017 cells against
   25,000 at the largest accepted `TILE_INPUT_CHANNELS` (4), and the top
   23,244 (1.0 synthesis) against 20,000. The function is neither padded
@@ -130,8 +131,8 @@ Open:
   spacing faults at new wires, because the held wires had lost their
   patches in the routing session ([runs/eco.rst](runs/eco.rst)).
 - Top-level timing, power and IR rest on the typical-only SRAM model and
-  are estimates. The DRC check leaves 140,224 markers in 13 rules that
-  stock blocks break too unjudged.
+  are estimates. The DRC check leaves 140,224 (R-31) to 140,226 (R-33,
+  R-35) markers in 13 rules that stock blocks break too unjudged.
 - The scan shift test runs at zero delay, and its order reference is traced
   from the flow's own clock-tree database of 1.0.
 
