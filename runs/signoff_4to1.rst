@@ -35,7 +35,7 @@ Utilization             60.13%          57 to 62%
 Power, workload         1.26 mW
 Static IR drop          0.086%          1%
 Router violations       0
-Mutants                 30 of 30, 20 of 20
+Mutants                 30/30, 20/20
 ======================  ==============  ========================
 
 Run R-09 is the top, routed on M1 to M7 with seventeen stitched chains and

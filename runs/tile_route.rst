@@ -3,9 +3,9 @@
 .. First routed tile and its sign-off run
 .. ===========================================================================
 
-=============================
+==============================
 Tile: First Route and Sign-off
-=============================
+==============================
 
 Run R-04 took the first tile outline (77.76 x 36.18 um) through stitching,
 clock tree, repair at both corners, global and detailed routing, finishing

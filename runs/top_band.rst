@@ -3,9 +3,9 @@
 .. Band height of the first top floorplan
 .. ===========================================================================
 
-============================
+=============================
 Top: Band Height at Placement
-============================
+=============================
 
 Runs R-02 and R-03 placed the same top netlist in two band heights. The
 plan's band of about 130 um was derived from 1,121 wires. On the placed
