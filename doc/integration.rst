@@ -297,29 +297,37 @@ Design rule markers
 Sign-off's DRC check of run R-19 passed with no judged violation. It ran
 the kit's 258 rules on 379 of the die's 1,892 windows, and it took each
 SRAM, which has no layout, as its LEF pins. It left 140,218 markers in 13
-rules that the kit's stock blocks break too, which it does not judge. They
-are given in the following table.
+rules that the kit's stock blocks break too, which it does not judge. The
+release run R-33 of 1.1 passed the same way, with 140,226 markers in the
+same rules. They are given in the following table, which
+``make drc-markers`` (``scripts/drc_markers.py``) prints from the two
+runs' marker lists.
 
 .. refresh after rebuild
 
-==============  ===========================================  =======  ========
-Rule            Check                                        Markers  In tiles
-==============  ===========================================  =======  ========
-V4.M5.AUX.2     V4 as wide as the M5 wire across it          41,818   5,232
-V5.M6.AUX.2     V5 as wide as the M6 wire across it          31,356   761
-V6.M7.AUX.2     V6 as wide as the M7 wire across it          25,718   5,408
-V2.M3.AUX.2     V2 as wide as the M3 wire across it          18,638   2,613
-M1.S.2          M1 spacing beside a long edge                8,193    3,180
-LIG.S.4-5       LIG spacing between short edges              7,532    2,841
-M4.S.5          M4 parallel run on adjacent tracks           5,052    1,162
-M5.S.5          M5 parallel run on adjacent tracks           1,512    0
-GATE.S.1        Gate pitch                                   242      0
-M4.S.3          M4 tip-to-tip spacing                        49       9
-V0.S.1          V0 spacing                                   39       16
-LIG.LISD.S.7    LIG to LISD corner spacing                   36       0
-M4.S.4          M4 tip-to-tip notch                          33       9
-Total                                                        140,218  21,231
-==============  ===========================================  =======  ========
+==============  ===========================================  =======  =======  ========
+Rule            Check                                        1.0      1.1      In tiles
+==============  ===========================================  =======  =======  ========
+V4.M5.AUX.2     V4 as wide as the M5 wire across it          41,818   41,818   5,232
+V5.M6.AUX.2     V5 as wide as the M6 wire across it          31,356   31,364   761
+V6.M7.AUX.2     V6 as wide as the M7 wire across it          25,718   25,718   5,408
+V2.M3.AUX.2     V2 as wide as the M3 wire across it          18,638   18,638   2,613
+M1.S.2          M1 spacing beside a long edge                8,193    8,193    3,180
+LIG.S.4-5       LIG spacing between short edges              7,532    7,532    2,841
+M4.S.5          M4 parallel run on adjacent tracks           5,052    5,052    1,162
+M5.S.5          M5 parallel run on adjacent tracks           1,512    1,512    0
+GATE.S.1        Gate pitch                                   242      242      0
+M4.S.3          M4 tip-to-tip spacing                        49       49       9
+V0.S.1          V0 spacing                                   39       39       16
+LIG.LISD.S.7    LIG to LISD corner spacing                   36       36       0
+M4.S.4          M4 tip-to-tip notch                          33       33       9
+Total                                                        140,218  140,226  21,231
+==============  ===========================================  =======  =======  ========
+
+The markers in the tiles are the same in both releases. Of the markers
+that differ, 10 of 1.0 are gone and 18 are new in 1.1, all in the band and
+each on a via or wire of one of the nets that the ECO rerouted (run record
+Release 1.1 ECO, R-36).
 
 The markers cover only the windows that the deck ran on. The chip's own
 DRC of the merged layout, with real SRAM layouts in place, decides on the

@@ -101,15 +101,15 @@ ECO of release 1.1
 R-30 is the ECO of release 1.1, with the cells of R-24. It added the
 following cells, and no released cell moved.
 
-=====================================  =====  ==========================================
-Cells                                  Count  Reason
-=====================================  =====  ==========================================
-Gates from the patched synthesis       26     new next state of the 8 registers
-Isolation buffers                      4      released nets that gained a far load
-Buffer of timing repair                1      long branch to the sequencer
-Released gates removed                 5      old next state, left without loads
-Fillers removed and added              108, 28  sites of new and removed cells
-=====================================  =====  ==========================================
+=====================================  ========  ==========================================
+Cells                                  Count     Reason
+=====================================  ========  ==========================================
+Gates from the patched synthesis       26        new next state of the 8 registers
+Isolation buffers                      4         released nets that gained a far load
+Buffer of timing repair                1         long branch to the sequencer
+Released gates removed                 5         old next state, left without loads
+Fillers removed and added              108, 28   sites of new and removed cells
+=====================================  ========  ==========================================
 
 It touched these released cells: the D pins of the 7 changed registers
 other than ``quad_ready``, input A of ``_44092_`` (the AND3 before
@@ -273,9 +273,10 @@ The release run of the 1.1 top, ``signoff run signoff/jdd_top_eco.toml -j 8
 above), passed all 32 judged checks, the record among them, in 101.7
 minutes. Its figures equal those of R-31 in every digit that the record
 keeps. Its DRC check ran the deck on 379 windows and left 140,226 markers
-in the 13 unjudged stock-block rules, against 140,224 in R-31 on the same
-layout. Where the two markers come from was not looked into, since R-31's
-reports were overwritten by this run.
+in the 13 unjudged stock-block rules, as did R-31 on the same layout (its
+log gives 140,226). An earlier version of this record gave 140,224 for
+R-31; that was the count of the earlier ECO layouts of R-25 and R-27. The
+markers that the ECO adds and removes are given in the section on R-36.
 
 .. code-block:: text
 
@@ -286,3 +287,54 @@ reports were overwritten by this run.
    PASS  record       18 of 18 items passed, 0 s
    figures: ... setup_slack_ns=0.028477 hold_slack_ns=0.009738 power_mw=56.693
    SIGNOFF PASS jdd_top_eco: 32 passed; not applicable: antenna, faults
+
+DRC markers of the ECO: R-36
+============================
+
+R-36 is a partial run of the 1.0 configuration, ``signoff run
+signoff/jdd_top.toml --only drc -j 8`` with its own ``--out`` (28.4
+minutes), on the 1.0 top's layout as built from commit 2ae1818, whose DEF
+equals the one of the clean rebuild of R-35. It left 140,218 markers in the
+13 unjudged rules, the count of R-19 on the same layout (R-19's marker list
+was not kept, so the two were compared by count only).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1702 s
+           note: the deck ran on 379 of the die's 1892 windows; --seed draws others
+           note: 140218 markers lie in 13 rules that stock blocks break too, and are not judged
+   SIGNOFF PARTIAL jdd_top (not signed off): 1 passed; not run: ...
+
+``make drc-markers`` (``scripts/drc_markers.py``) compared its marker list
+with that of the release run R-33 of 1.1, marker by marker, and named the nets whose routing
+touches each marker that differs (a V5 via for a V5 rule, an M4 wire or
+patch for an M4 rule). 10 markers of 1.0 are gone and 18 are new in 1.1,
+all in the band between x = 364 and 470 um. Each of the 28 touches at least
+one of the ECO's 80 rerouted nets; no marker changed anywhere else, and the
+markers in the tiles are the same 21,231.
+
+=============  ======  ======  ====  ===============================================
+Rule           1.0     1.1     Gone  New, by net
+=============  ======  ======  ====  ===============================================
+V5.M6.AUX.2    31,356  31,364  6     14: ``_05291_`` 4, ``net46313`` 2, ``_05286_``
+                                     2, and 2 on each of the three new branch nets
+M4.S.5         5,052   5,052   4     4: ``_00389_`` and ``_00391_`` (2 each), each
+                                     beside a held net
+=============  ======  ======  ====  ===============================================
+
+The six V5 markers that are gone were all on ``net46313``, which the ECO
+rerouted. The new M4.S.5 markers are parallel runs between an ECO wire and
+a held wire on the next track. The ECO's check of the spliced layout (see
+Routing fault of R-27), which applies the router's own rules over every
+changed net, reported no violation for R-30, so neither rule is among those
+that it checks. The ECO thus adds eight markers of a rule that sign-off
+does not judge and that the kit's stock blocks break too, and changes no
+marker away from the nets that it rerouted.
+
+The script stops with an error on a marker line that does not parse and on
+a top that does not hold 16 tiles or holds a turned one. Its test
+(``scripts/test_drc_markers.py``, in ``make ci``) runs it on the small
+cases of ``tests/cases/drc_markers``, those bad inputs among them. Of 22
+mutants of the script tried by hand, the test killed 21; the survivor,
+which reads the DEF past its components for tiles, gives the same output
+on these cases and on both built tops.

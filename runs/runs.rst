@@ -54,6 +54,7 @@ R-32   tile    release         +13.4      0         +11.4 FF   0         0      
 R-33   top     release         +28.5      0         +9.7 FF    n/a       0      72,911 of 178,774     eco
 R-34   tile    sign-off        +13.4      0         +11.4 FF   0         0      1,613 of 2,701        clean_rebuild
 R-35   top     sign-off        +28.5      0         +9.7 FF    n/a       0      72,911 of 178,774     clean_rebuild
+R-36   top     DRC             n/a        n/a       n/a        n/a       0      n/a                   eco
 =====  ======  ==============  =========  ========  =========  ========  =====  ====================  ===============
 
 The Area column is taken from two reports. At placement (R-01 to R-03,

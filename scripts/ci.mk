@@ -8,11 +8,11 @@ CI_CHECKS        ?= lock,design,bench,coverage,mutants
 CI_ECO_CHECKS    ?= lock,design,bench,mutants
 
 .PHONY: ci ci-model ci-floorplan-cases ci-function-tile ci-function-top
-.PHONY: ci-tile-flow ci-early-tile ci-early-top ci-function-eco ci-liberty-cases
+.PHONY: ci-tile-flow ci-early-tile ci-early-top ci-function-eco ci-liberty-cases ci-drc-marker-cases
 
 ci: ci-model ci-floorplan-cases reset-check reset-check-fault \
     ci-tile-flow ci-early-tile ci-early-top \
-    ci-function-tile ci-function-top ci-liberty-cases ci-function-eco
+    ci-function-tile ci-function-top ci-liberty-cases ci-drc-marker-cases ci-function-eco
 	@echo "ci: every step passed"
 
 # -----------------------------------------------------------------------------
@@ -26,6 +26,9 @@ ci-floorplan-cases: check-floorplan-cases
 
 ci-liberty-cases:
 	$(PYTHON) -m pytest -q $(LIBERTY_TESTS) -k 'not built'
+
+ci-drc-marker-cases:
+	$(PYTHON) -m pytest -q $(DRC_MARKER_TESTS)
 
 # -----------------------------------------------------------------------------
 # Bench, coverage, mutants and lock at both levels and on the ECO top

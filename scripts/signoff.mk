@@ -92,3 +92,31 @@ signoff-release:
 	  $(SIGNOFF_RUN) signoff/$$level.toml -j $(SIGNOFF_JOBS) --release || status=1; \
 	done; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# DRC markers of 1.1 against 1.0
+# -----------------------------------------------------------------------------
+
+# Sign-off's DRC check leaves markers in rules that the kit's stock blocks
+# break too, and does not judge them. This report gives the 1.1 top's
+# markers by rule and in the tiles, and every marker that differs from 1.0
+# with the nets that it touches, rerouted ones marked (runs/eco.rst, R-36).
+# It reads the DRC list of the last whole or release run of the 1.1 top and
+# runs the DRC check of 1.0 alone, in a folder of its own, when the 1.0
+# layout is newer than its list.
+DRC_MARKERS      := scripts/drc_markers.py
+DRC_MARKER_TESTS := scripts/test_drc_markers.py
+DRC_LIST_ECO     := $(BUILD)/signoff/jdd_top_eco/drc/violations.txt
+DRC_RUN_RELEASED := $(BUILD)/signoff/drc_jdd_top
+
+.PHONY: drc-markers
+
+$(DRC_RUN_RELEASED)/drc/violations.txt: $(TOP_DIR)/final.gds
+	$(SIGNOFF_RUN) signoff/jdd_top.toml --only drc -j $(SIGNOFF_JOBS) --out $(DRC_RUN_RELEASED)
+
+drc-markers: $(DRC_RUN_RELEASED)/drc/violations.txt
+	@test -f $(DRC_LIST_ECO) || { echo "no DRC list of the 1.1 top: run make signoff"; exit 1; }
+	@test $(DRC_LIST_ECO) -nt $(ECO_DIR)/final.gds || { echo "the 1.1 top's DRC list is older than its GDS: run make signoff"; exit 1; }
+	$(PYTHON) $(DRC_MARKERS) summary $(ECO_DIR)/final.def $(BUILD)/tile/final.def $(DRC_LIST_ECO)
+	$(PYTHON) $(DRC_MARKERS) diff $(TOP_DIR)/final.def $(DRC_RUN_RELEASED)/drc/violations.txt \
+	    $(ECO_DIR)/final.def $(DRC_LIST_ECO) --nets $(ECO_DIR)/eco_report.json

@@ -37,8 +37,8 @@ the clearing write, the quad transferred on that edge is written, and a
 tile whose last quad was transferred is kept. In 1.0 such a quad, even a
 tile's last, could be discarded with the partial tile. The tile is the
 same as in 1.0. The figures below come from the layouts of commit 67a573b
-and from runs R-20 to R-35 of [runs/runs.rst](runs/runs.rst); R-33 to R-35
-ran at commit 29c73ad, whose layouts are the same.
+and from runs R-20 to R-36 of [runs/runs.rst](runs/runs.rst); R-33 to R-35
+ran at commit 29c73ad and R-36 at 2ae1818, whose layouts are the same.
 
 Verdicts of release 1.1:
 
@@ -131,8 +131,11 @@ Open:
   spacing faults at new wires, because the held wires had lost their
   patches in the routing session ([runs/eco.rst](runs/eco.rst)).
 - Top-level timing, power and IR rest on the typical-only SRAM model and
-  are estimates. The DRC check leaves 140,224 (R-31) to 140,226 (R-33,
-  R-35) markers in 13 rules that stock blocks break too unjudged.
+  are estimates. The DRC check leaves 140,226 markers (R-31, R-33, R-35)
+  in 13 rules that stock blocks break too, which it does not judge: 8 more
+  of rule V5.M6.AUX.2 than 1.0's 140,218, and every marker that differs
+  from 1.0 lies on a net that the ECO rerouted (`make drc-markers`, R-36). The chip's DRC with real SRAM
+  layouts decides on them.
 - The scan shift test runs at zero delay, and its order reference is traced
   from the flow's own clock-tree database of 1.0.
 
