@@ -209,6 +209,18 @@ chip's own timing of the views, with its derates, judges the ports.
 The views hold mode ``func`` only. Mode ``shift`` is timed by sign-off on
 the macro's netlist and parasitics, where every port has 4 ns (R-19).
 
+Each Liberty view, the tile's included, is written in a run of its own
+that reads the libraries of its corner alone: the cells of that corner,
+the SRAM's typical-only view, and at the top the tile's view of the same
+corner. A run that held several corners would write the FF view with SS
+delays and hide hold misses at the chip. The logs of the runs that wrote
+the views of 1.0 (``make top-views``) and of 1.1 (``make eco-views``) in
+the build of 2026-12-24 were read for this: the SS runs read SS cell
+libraries and ``jdd_tile_slow`` only, the FF runs FF cell libraries and
+``jdd_tile_fast`` only, and the tile's SS, FF and TT runs the cells of
+their own corner only. The insertion delays of the first table above, FF
+well below SS, agree.
+
 Resets
 ======
 
