@@ -24,6 +24,8 @@ TILE_ABSTRACT     := $(TILE_ABSTRACT_DIR)/jdd_tile.lef \
 
 include flow/tile.mk
 include flow/top.mk
+include flow/tile_compact.mk
+include flow/top_compact.mk
 
 LEVELS         := tile top
 STAGES         := synth floorplan scan pdn pins place report stitch cts groute route final gds
@@ -274,18 +276,22 @@ $(BUILD)/%/place_timing.rpt: $(BUILD)/%/report.stamp
 
 # The top's outline and slots come from the tile and SRAM views, not from its
 # own cell area, so its floorplan, grid and pin stages have rules of their own.
+# They serve every top level: the released top and the compact one, each
+# with the tile abstract that it places.
+TOP_LEVELS     := top top_compact
 TOP_DIR        := $(BUILD)/top
-top_setting     = $(call setting,top,$(1),$(2))
+top_setting     = $(call setting,$*,$(1),$(2))
+top_rule        = $(foreach level,$(TOP_LEVELS),$(BUILD)/$(level)/$(1))
 
-$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v flow/top_floorplan.py flow/top_macros.tcl flow/floorplan.tcl \
-                            $(FLOW_SCRIPTS) $(top.SDC_FILE) $(top.LIB_FILES) $(top.MACRO_LEF) FORCE
-	$(call stamp,$(PNR_VERSION) $(top.floorplan) $(call layout_env,top))
+$(call top_rule,floorplan.stamp): $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v flow/top_floorplan.py flow/top_macros.tcl flow/floorplan.tcl \
+                            $(FLOW_SCRIPTS) $$($$*.SDC_FILE) $$($$*.LIB_FILES) $$($$*.MACRO_LEF) FORCE
+	$(call stamp,$(PNR_VERSION) $($*.floorplan) $(call layout_env,$*))
 
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
-	@echo "top $(notdir $@)"
+$(call top_rule,floorplan.odb): $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
+	@echo "$* $(notdir $@)"
 	@rm -f $@
 	@$(PYTHON) flow/top_floorplan.py \
-	    --tile-lef      $(TILE_ABSTRACT_DIR)/jdd_tile.lef \
+	    --tile-lef      $($*.TILE_ABSTRACT_DIR)/jdd_tile.lef \
 	    --tile          jdd_tile \
 	    --sram-lef      $(SRAM_LEF) \
 	    --sram          fakeram_256x128 \
@@ -307,36 +313,36 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	    --tcl           $(@D)/outline.tcl \
 	    --plan          $(@D)/macro_plan.tcl \
 	    --json          $(@D)/outline.json
-	@env $(call layout_env,top) $(top.floorplan) \
+	@env $(call layout_env,$*) $($*.floorplan) \
 	    NETLIST=$(@D)/synth.v \
 	    OUTLINE_TCL=$(@D)/outline.tcl \
 	    MACRO_PLAN_TCL=$(@D)/macro_plan.tcl \
 	    OUTPUT_DB=$@ \
 	    $(PNR_RUN) flow/floorplan.tcl $(call run_stage,$(@D)/floorplan.log)
 
-$(TOP_DIR)/pdn.stamp: $(TOP_DIR)/scan.odb flow/top_pdn.tcl $(FLOW_SCRIPTS) $(top.SDC_FILE) $(top.LIB_FILES) FORCE
-	$(call stamp,$(PNR_VERSION) $(top.pdn) $(call layout_env,top))
+$(call top_rule,pdn.stamp): $(BUILD)/%/pdn.stamp: $(BUILD)/%/scan.odb flow/top_pdn.tcl $(FLOW_SCRIPTS) $$($$*.SDC_FILE) $$($$*.LIB_FILES) FORCE
+	$(call stamp,$(PNR_VERSION) $($*.pdn) $(call layout_env,$*))
 
-$(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.stamp
-	@echo "top $(notdir $@)"
+$(call top_rule,pdn.odb): $(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.stamp
+	@echo "$* $(notdir $@)"
 	@rm -f $@
-	@env $(call layout_env,top) $(top.pdn) \
+	@env $(call layout_env,$*) $($*.pdn) \
 	    INPUT_DB=$(@D)/scan.odb \
 	    OUTPUT_DB=$@ \
 	    $(PNR_RUN) flow/top_pdn.tcl $(call run_stage,$(@D)/pdn.log)
 
 TOP_PIN_LAYERS  = $(call listed,$(call top_setting,pins,PIN_LAYERS))
 
-$(TOP_DIR)/pins.stamp: $(TOP_DIR)/pdn.odb $(TOP_DIR)/floorplan.odb flow/pins_survey.tcl flow/top_pins.py flow/top_pins.tcl flow/top_port_registers.tcl \
+$(call top_rule,pins.stamp): $(BUILD)/%/pins.stamp: $(BUILD)/%/pdn.odb $(BUILD)/%/floorplan.odb flow/pins_survey.tcl flow/top_pins.py flow/top_pins.tcl flow/top_port_registers.tcl \
                        flow/top_pass_repeaters.tcl \
-                       $(FLOW_SCRIPTS) $(top.SDC_FILE) $(top.LIB_FILES) FORCE
-	$(call stamp,$(PNR_VERSION) $(top.pins) $(call layout_env,top))
+                       $(FLOW_SCRIPTS) $$($$*.SDC_FILE) $$($$*.LIB_FILES) FORCE
+	$(call stamp,$(PNR_VERSION) $($*.pins) $(call layout_env,$*))
 
-$(TOP_DIR)/pins.odb: $(TOP_DIR)/pins.stamp
-	@echo "top $(notdir $@)"
+$(call top_rule,pins.odb): $(BUILD)/%/pins.odb: $(BUILD)/%/pins.stamp
+	@echo "$* $(notdir $@)"
 	@rm -f $@
 	@for layer in $(TOP_PIN_LAYERS); do \
-	  env $(call layout_env,top) $(top.pins) \
+	  env $(call layout_env,$*) $($*.pins) \
 	      PIN_LAYER=$$layer \
 	      INPUT_DB=$(@D)/pdn.odb \
 	      PIN_SURVEY=$(@D)/pin_survey_$$layer.txt \
@@ -354,7 +360,7 @@ $(TOP_DIR)/pins.odb: $(TOP_DIR)/pins.stamp
 	    --group-gap   $(call top_setting,pins,PIN_GROUP_GAP) \
 	    --length      $(call top_setting,pins,PIN_LENGTH) \
 	    --tcl         $(@D)/pin_placement.tcl
-	@env $(call layout_env,top) $(top.pins) \
+	@env $(call layout_env,$*) $($*.pins) \
 	    INPUT_DB=$(@D)/pdn.odb \
 	    MACRO_PLAN_TCL=$(@D)/macro_plan.tcl \
 	    PIN_PLACEMENT_TCL=$(@D)/pin_placement.tcl \
@@ -367,14 +373,14 @@ $(TOP_DIR)/pins.odb: $(TOP_DIR)/pins.stamp
 
 # The top stitches 17 chains through the tiles, so it has a script of its
 # own.
-$(TOP_DIR)/stitch.stamp: $(TOP_DIR)/place.odb flow/top_stitch.tcl flow/scan_chain.tcl flow/figures.tcl $(FLOW_SCRIPTS) \
-                         $(top.SDC_FILE) $(top.LIB_FILES_slow) $(top.LIB_FILES_fast) FORCE
-	$(call stamp,$(PNR_VERSION) $(top.stitch) $(call layout_env,top) $(call corner_env,top))
+$(call top_rule,stitch.stamp): $(BUILD)/%/stitch.stamp: $(BUILD)/%/place.odb flow/top_stitch.tcl flow/scan_chain.tcl flow/figures.tcl $(FLOW_SCRIPTS) \
+                         $$($$*.SDC_FILE) $$($$*.LIB_FILES_slow) $$($$*.LIB_FILES_fast) FORCE
+	$(call stamp,$(PNR_VERSION) $($*.stitch) $(call layout_env,$*) $(call corner_env,$*))
 
-$(TOP_DIR)/stitch.odb: $(TOP_DIR)/stitch.stamp
-	@echo "top $(notdir $@)"
+$(call top_rule,stitch.odb): $(BUILD)/%/stitch.odb: $(BUILD)/%/stitch.stamp
+	@echo "$* $(notdir $@)"
 	@rm -f $@
-	@env $(call layout_env,top) $(call corner_env,top) $(top.stitch) \
+	@env $(call layout_env,$*) $(call corner_env,$*) $($*.stitch) \
 	    INPUT_DB=$(@D)/place.odb \
 	    OUTPUT_DB=$@ \
 	    OUTPUT_DEF=$(@D)/stitch.def \
@@ -403,14 +409,14 @@ $(BUILD)/%/stitch.odb: $(BUILD)/%/stitch.stamp
 
 # The top takes its SRAM clocks off the tree and regroups 17 chains, so it
 # has a script of its own.
-$(TOP_DIR)/cts.stamp: $(TOP_DIR)/stitch.odb flow/top_cts.tcl flow/scan_chain.tcl flow/figures.tcl $(FLOW_SCRIPTS) \
-                      $(top.SDC_FILE) $(top.LIB_FILES_slow) $(top.LIB_FILES_fast) FORCE
-	$(call stamp,$(PNR_VERSION) $(top.cts) $(call layout_env,top) $(call corner_env,top))
+$(call top_rule,cts.stamp): $(BUILD)/%/cts.stamp: $(BUILD)/%/stitch.odb flow/top_cts.tcl flow/scan_chain.tcl flow/figures.tcl $(FLOW_SCRIPTS) \
+                      $$($$*.SDC_FILE) $$($$*.LIB_FILES_slow) $$($$*.LIB_FILES_fast) FORCE
+	$(call stamp,$(PNR_VERSION) $($*.cts) $(call layout_env,$*) $(call corner_env,$*))
 
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
-	@echo "top $(notdir $@)"
+$(call top_rule,cts.odb): $(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
+	@echo "$* $(notdir $@)"
 	@rm -f $@
-	@env $(call layout_env,top) $(call corner_env,top) $(top.cts) \
+	@env $(call layout_env,$*) $(call corner_env,$*) $($*.cts) \
 	    INPUT_DB=$(@D)/stitch.odb \
 	    OUTPUT_DB=$@ \
 	    OUTPUT_DEF=$(@D)/cts.def \
@@ -521,35 +527,41 @@ corner.typical  := $(TYPICAL_LIBS)
 # until a routed one existed, but make decides that when it reads this file,
 # so a clean build wrote the typical view, which the top's build never asks
 # for again, from the placed tile.
-ABSTRACT_SOURCE := $(BUILD)/tile/final.odb
+TILE_LEVELS     := tile tile_compact
 
-abstract_env    = $(call layout_env,tile) $(tile.report) $(tile.abstract) \
-                  INPUT_DB=$(ABSTRACT_SOURCE) \
-                  VIEW_SDC=$(TILE_ABSTRACT_DIR)/$(1).sdc
+# abstract_env VIEW,LEVEL: the session that writes one view of a tile level
+abstract_env    = $(call layout_env,$(2)) $($(2).report) $($(2).abstract) \
+                  INPUT_DB=$(BUILD)/$(2)/final.odb \
+                  VIEW_SDC=$(BUILD)/$(2)/abstract/$(1).sdc
 
-$(TILE_ABSTRACT_DIR)/lef.stamp: $(ABSTRACT_SOURCE) flow/abstract.tcl $(FLOW_SCRIPTS) $(tile.SDC_FILE) $(SLOW_LIBS) FORCE
-	$(call stamp,$(PNR_VERSION) $(call abstract_env,lef))
+# tile_views LEVEL: the abstract and timing views of one tile level
+define tile_views
+$(BUILD)/$(1)/abstract/lef.stamp: $(BUILD)/$(1)/final.odb flow/abstract.tcl $(FLOW_SCRIPTS) $$($(1).SDC_FILE) $(SLOW_LIBS) FORCE
+	$$(call stamp,$$(PNR_VERSION) $$(call abstract_env,lef,$(1)))
 
-$(TILE_ABSTRACT_DIR)/jdd_tile.lef: $(TILE_ABSTRACT_DIR)/lef.stamp
-	@echo "$(notdir $(@D)) $(notdir $@)"
-	@rm -f $@
-	@env $(call abstract_env,lef) \
+$(BUILD)/$(1)/abstract/jdd_tile.lef: $(BUILD)/$(1)/abstract/lef.stamp
+	@echo "$(1) $$(notdir $$@)"
+	@rm -f $$@
+	@env $$(call abstract_env,lef,$(1)) \
 	    VIEW=lef \
-	    VIEW_FILE=$@ \
-	    $(PNR_RUN) flow/abstract.tcl $(call run_stage,$(@D)/lef.log)
+	    VIEW_FILE=$$@ \
+	    $$(PNR_RUN) flow/abstract.tcl $$(call run_stage,$$(@D)/lef.log)
 
-$(TILE_ABSTRACT_DIR)/%.stamp: $(ABSTRACT_SOURCE) flow/abstract.tcl $(FLOW_SCRIPTS) $(tile.SDC_FILE) $$(corner.$$*) FORCE
-	$(call stamp,$(PNR_VERSION) $(call abstract_env,$*) $(corner.$*))
+$(BUILD)/$(1)/abstract/%.stamp: $(BUILD)/$(1)/final.odb flow/abstract.tcl $(FLOW_SCRIPTS) $$($(1).SDC_FILE) $$$$(corner.$$$$*) FORCE
+	$$(call stamp,$$(PNR_VERSION) $$(call abstract_env,$$*,$(1)) $$(corner.$$*))
 
-$(TILE_ABSTRACT_DIR)/jdd_tile_%.lib: $(TILE_ABSTRACT_DIR)/%.stamp
-	@echo "$(notdir $(@D)) $(notdir $@)"
-	@rm -f $@
-	@env $(call abstract_env,$*) \
-	    LIB_FILES='$(corner.$*)' \
+$(BUILD)/$(1)/abstract/jdd_tile_%.lib: $(BUILD)/$(1)/abstract/%.stamp
+	@echo "$(1) $$(notdir $$@)"
+	@rm -f $$@
+	@env $$(call abstract_env,$$*,$(1)) \
+	    LIB_FILES='$$(corner.$$*)' \
 	    VIEW=lib \
-	    VIEW_FILE=$@ \
-	    VIEW_LIBRARY=jdd_tile_$* \
-	    $(PNR_RUN) flow/abstract.tcl $(call run_stage,$(@D)/$*.log)
+	    VIEW_FILE=$$@ \
+	    VIEW_LIBRARY=jdd_tile_$$* \
+	    $$(PNR_RUN) flow/abstract.tcl $$(call run_stage,$$(@D)/$$*.log)
+endef
+
+$(foreach level,$(TILE_LEVELS),$(eval $(call tile_views,$(level))))
 
 # -----------------------------------------------------------------------------
 # Top hand-off views
@@ -559,40 +571,46 @@ $(TILE_ABSTRACT_DIR)/jdd_tile_%.lib: $(TILE_ABSTRACT_DIR)/%.stamp
 # corner alone, the tiles' views of that corner included.
 TOP_VIEW_DIR    := $(BUILD)/top/views
 TOP_VIEWS       := $(TOP_VIEW_DIR)/jdd_top.lef $(TOP_VIEW_DIR)/jdd_top_slow.lib $(TOP_VIEW_DIR)/jdd_top_fast.lib
-top_corner.slow  = $(SLOW_LIBS) $(SRAM_LIB) $(TILE_ABSTRACT_DIR)/jdd_tile_slow.lib
-top_corner.fast  = $(FAST_LIBS) $(SRAM_LIB) $(TILE_ABSTRACT_DIR)/jdd_tile_fast.lib
+top_corner.slow  = $(top.LIB_FILES_slow)
+top_corner.fast  = $(top.LIB_FILES_fast)
 
-top_view_env    = $(call layout_env,top) $(top.report) $(top.abstract) \
-                  INPUT_DB=$(TOP_DIR)/final.odb \
-                  VIEW_SDC=$(TOP_VIEW_DIR)/$(1).sdc
+# top_view_env VIEW,LEVEL: the session that writes one view of a top level
+top_view_env    = $(call layout_env,$(2)) $($(2).report) $($(2).abstract) \
+                  INPUT_DB=$(BUILD)/$(2)/final.odb \
+                  VIEW_SDC=$(BUILD)/$(2)/views/$(1).sdc
 
 .PHONY: top-views handoff
 
 top-views: $(TOP_VIEWS)
 
-$(TOP_VIEW_DIR)/lef.stamp: $(TOP_DIR)/final.odb flow/abstract.tcl $(FLOW_SCRIPTS) $(top.SDC_FILE) $(top.LIB_FILES) FORCE
-	$(call stamp,$(PNR_VERSION) $(call top_view_env,lef))
+# top_views LEVEL: the hand-off LEF and Liberty of one top level
+define top_views
+$(BUILD)/$(1)/views/lef.stamp: $(BUILD)/$(1)/final.odb flow/abstract.tcl $(FLOW_SCRIPTS) $$($(1).SDC_FILE) $$($(1).LIB_FILES) FORCE
+	$$(call stamp,$$(PNR_VERSION) $$(call top_view_env,lef,$(1)))
 
-$(TOP_VIEW_DIR)/jdd_top.lef: $(TOP_VIEW_DIR)/lef.stamp
-	@echo "top $(notdir $@)"
-	@rm -f $@
-	@env $(call top_view_env,lef) \
+$(BUILD)/$(1)/views/jdd_top.lef: $(BUILD)/$(1)/views/lef.stamp
+	@echo "$(1) $$(notdir $$@)"
+	@rm -f $$@
+	@env $$(call top_view_env,lef,$(1)) \
 	    VIEW=lef \
-	    VIEW_FILE=$@ \
-	    $(PNR_RUN) flow/abstract.tcl $(call run_stage,$(@D)/lef.log)
+	    VIEW_FILE=$$@ \
+	    $$(PNR_RUN) flow/abstract.tcl $$(call run_stage,$$(@D)/lef.log)
 
-$(TOP_VIEW_DIR)/%.stamp: $(TOP_DIR)/final.odb flow/abstract.tcl $(FLOW_SCRIPTS) $(top.SDC_FILE) $$(top_corner.$$*) FORCE
-	$(call stamp,$(PNR_VERSION) $(call top_view_env,$*) $(top_corner.$*))
+$(BUILD)/$(1)/views/%.stamp: $(BUILD)/$(1)/final.odb flow/abstract.tcl $(FLOW_SCRIPTS) $$($(1).SDC_FILE) $$$$($(1).LIB_FILES_$$$$*) FORCE
+	$$(call stamp,$$(PNR_VERSION) $$(call top_view_env,$$*,$(1)) $$($(1).LIB_FILES_$$*))
 
-$(TOP_VIEW_DIR)/jdd_top_%.lib: $(TOP_VIEW_DIR)/%.stamp
-	@echo "top $(notdir $@)"
-	@rm -f $@
-	@env $(call top_view_env,$*) \
-	    LIB_FILES='$(top_corner.$*)' \
+$(BUILD)/$(1)/views/jdd_top_%.lib: $(BUILD)/$(1)/views/%.stamp
+	@echo "$(1) $$(notdir $$@)"
+	@rm -f $$@
+	@env $$(call top_view_env,$$*,$(1)) \
+	    LIB_FILES='$$($(1).LIB_FILES_$$*)' \
 	    VIEW=lib \
-	    VIEW_FILE=$@ \
-	    VIEW_LIBRARY=jdd_top_$* \
-	    $(PNR_RUN) flow/abstract.tcl $(call run_stage,$(@D)/$*.log)
+	    VIEW_FILE=$$@ \
+	    VIEW_LIBRARY=jdd_top_$$* \
+	    $$(PNR_RUN) flow/abstract.tcl $$(call run_stage,$$(@D)/$$*.log)
+endef
+
+$(foreach level,$(TOP_LEVELS),$(eval $(call top_views,$(level))))
 
 # Committed views
 # -----------------------------------------------------------------------------
@@ -634,6 +652,7 @@ views-update: $(BUILT_VIEWS)
 # -----------------------------------------------------------------------------
 
 include scripts/eco.mk
+include scripts/compact.mk
 include tools/eco_bench.mk
 include scripts/eco_bench.mk
 

@@ -9,6 +9,7 @@ top.SDC_FILE      ?= constraints/jdd_top_func.sdc
 top.LIB_FILES      = $(SLOW_LIBS) $(SRAM_LIB) $(TILE_ABSTRACT_DIR)/jdd_tile_slow.lib
 top.MACRO_LEF      = $(SRAM_LEF) $(TILE_ABSTRACT_DIR)/jdd_tile.lef
 top.BLACKBOXES    := jdd_tile
+top.TILE_ABSTRACT_DIR := $(TILE_ABSTRACT_DIR)
 top.GDS_FILES     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
                      $(BUILD)/tile/final.gds
 top.LIB_FILES_slow = $(SLOW_LIBS) $(SRAM_LIB) $(TILE_ABSTRACT_DIR)/jdd_tile_slow.lib

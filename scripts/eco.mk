@@ -28,15 +28,20 @@ ECO_PATCHED     := $(ECO_SOURCE_DIR)/patched
 $(ECO_SOURCE_DIR)/source.stamp: $(ECO_INPUTS) $(ECO_PATCHES) FORCE
 	$(call stamp,$(ECO_PATCHES))
 
-$(ECO_PATCHED): $(ECO_SOURCE_DIR)/source.stamp
-	@echo "eco sources, $(strip $(ECO_PATCHES)) applied"
+# patched_copy PATCHES: rtl/ and tb/ copied beside the target and patched
+define patched_copy
 	@rm -rf $@ $(@D)/rtl $(@D)/tb $(@D)/patch.log
 	@cp -r rtl tb $(@D)/
-	@for patch in $(ECO_PATCHES); do \
+	@for patch in $(1); do \
 	  patch --batch --forward --no-backup-if-mismatch -p1 -d $(@D) -i $(CURDIR)/$$patch \
 	    >> $(@D)/patch.log 2>&1 || { cat $(@D)/patch.log; echo "$$patch does not apply"; exit 1; }; \
 	done
 	@touch $@
+endef
+
+$(ECO_PATCHED): $(ECO_SOURCE_DIR)/source.stamp
+	@echo "eco sources, $(strip $(ECO_PATCHES)) applied"
+	$(call patched_copy,$(ECO_PATCHES))
 
 eco-source: $(ECO_PATCHED)
 
