@@ -7,6 +7,7 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
 from collections import defaultdict, deque
 
@@ -62,6 +63,16 @@ TILE_CHAINS     = 16
 ITEMS = {
     "tile": ["utilization", "keep-outs", "pin-sides", "chains", "routing-layers"],
     "top":  ["keep-outs", "pin-sides", "macro-orientation", "chains", "routing-layers"],
+}
+
+# Levels and the rules that each is held to. The compact derivative's levels
+# follow the released ones, and their settings files take most values from
+# the released files by reference.
+RULES = {
+    "tile":         "tile",
+    "top":          "top",
+    "tile_compact": "tile",
+    "top_compact":  "top",
 }
 
 SHOWN_PER_ITEM = 12
@@ -612,6 +623,8 @@ def edge_of(box, die):
 def read_settings(flow_dir, level):
     """Stage settings of one level, as {stage: {NAME: value}}."""
     path = os.path.join(flow_dir, f"{level}.mk")
+    if RULES[level] != level:
+        return path, evaluated_settings(flow_dir, level, RULES[level])
     settings = {}
     with open(path) as source:
         text = source.read().replace("\\\n", " ")
@@ -620,12 +633,45 @@ def read_settings(flow_dir, level):
         if not match:
             continue
         stage, value = match.group(1), match.group(2).split("#")[0]
-        settings[stage] = {}
-        for word in value.split():
-            if "=" in word:
-                key, setting = word.split("=", 1)
-                settings[stage][key] = setting
+        settings[stage] = stage_values(value)
     return path, settings
+
+
+def stage_values(value):
+    """The NAME=value words of one stage's settings."""
+    values = {}
+    for word in value.split():
+        if "=" in word:
+            key, setting = word.split("=", 1)
+            values[key] = setting
+    return values
+
+
+def evaluated_settings(flow_dir, level, base):
+    """Settings of a level that takes its base level's by reference, as make
+    reads them from both files."""
+    files = [os.path.join(flow_dir, f"{name}.mk") for name in (base, level)]
+    for path in files:
+        with open(path):
+            pass
+    # make reads --eval before the files, so the values are shown by the
+    # recipe, which it expands after them.
+    show = f".settings: ; @: $(foreach name,$(filter {level}.%,$(.VARIABLES)),$(info SETTING $(name)=$($(name))))"
+    command = ["make", "-s", "-r", "-R", "--no-print-directory",
+               *[word for path in files for word in ("-f", path)],
+               "--eval", show, f"PYTHON={sys.executable}", ".settings"]
+    # The settings files name paths from the repository root, above flow/.
+    root = os.path.dirname(os.path.abspath(flow_dir))
+    result = subprocess.run(command, cwd=root, capture_output=True, text=True, timeout=120)
+    if result.returncode != 0:
+        message = (result.stderr.strip().splitlines() or ["no message"])[-1]
+        raise ValueError(f"make could not read {' and '.join(files)}: {message}")
+    settings = {}
+    for line in result.stdout.splitlines():
+        match = re.match(rf"^SETTING {re.escape(level)}\.(\w+)=(.*)$", line)
+        if match:
+            settings[match.group(1)] = stage_values(match.group(2))
+    return settings
 
 
 def top_layer(layer_range):
@@ -655,6 +701,7 @@ class Checker:
         self.library = library
         self.design = design
         self.level = options.level
+        self.rules = RULES[options.level]
         self.connections = defaultdict(dict)
         self.loads = defaultdict(list)
         self.drivers = defaultdict(list)
@@ -1105,7 +1152,7 @@ class Checker:
         return pin["net"] if pin else None
 
     def check_chains(self, result):
-        tile_level = self.level == "tile"
+        tile_level = self.rules == "tile"
         flops, latches, wrong = [], [], []
         gates = []
         for component, master in self.cells():
@@ -1249,8 +1296,8 @@ class Checker:
 
     def check_layers(self, result, settings_path, settings):
         library = self.library
-        maximum = MAX_LAYER[self.level]
-        supply = SUPPLY_LAYER[self.level]
+        maximum = MAX_LAYER[self.rules]
+        supply = SUPPLY_LAYER[self.rules]
         rank = library.layer_rank
 
         def above(layer, limit):
@@ -1377,10 +1424,13 @@ def report(design_name, stage, results):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed or final layout to the floorplan and scan targets.")
-    parser.add_argument("--level", choices=["tile", "top"], required=True)
+    parser.add_argument("--level", choices=list(RULES), required=True,
+                        help="tile or top, or a compact level, held to the same rules")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or final DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and macro LEF")
-    parser.add_argument("--flow-dir", default="flow", help="folder of the level's settings (LEVEL.mk)")
+    parser.add_argument("--flow-dir", default="flow",
+                        help="folder of the level's settings (LEVEL.mk, and for a compact level also the "
+                             "released level's file that it refers to)")
     parser.add_argument("--stage", choices=["place", "final"], default="place")
     parser.add_argument("--utilization-window", type=float, nargs=2, metavar=("LOW", "HIGH"),
                         help="tile utilization window in percent; by default 57 to 62 for the final "
@@ -1392,7 +1442,7 @@ def main():
     parser.add_argument("--sram-master", default="fakeram_256x128")
     options = parser.parse_args()
 
-    items = ITEMS[options.level]
+    items = ITEMS[RULES[options.level]]
     results = [Result(item) for item in items]
     missing = [path for path in [options.def_file] + options.lef if not os.path.isfile(path)]
     if missing:
@@ -1423,7 +1473,7 @@ def main():
         elif result.item == "keep-outs":
             checker.check_keep_outs(result, settings)
         elif result.item == "pin-sides":
-            if options.level == "tile":
+            if RULES[options.level] == "tile":
                 checker.check_tile_pins(result)
             else:
                 checker.check_top_pins(result)
@@ -1433,7 +1483,9 @@ def main():
             checker.check_chains(result)
         elif result.item == "routing-layers":
             checker.check_layers(result, settings_path, settings)
-    return report(design.name, options.stage, results)
+    # A compact level has the released level's design name, so it is named too.
+    label = design.name if RULES[options.level] == options.level else f"{design.name} ({options.level})"
+    return report(label, options.stage, results)
 
 
 if __name__ == "__main__":

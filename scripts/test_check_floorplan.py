@@ -66,6 +66,21 @@ CASE_TABLE = [
     ("top_chain_tile",         "top",  "top_chain_tile",       "flow",    ["--stitched"],                  "chains",            "chain 3 passes 0 tiles, not 1"),
 ]
 
+# The compact levels are held to the released levels' rules, with settings
+# that take the released ones by reference. A good case passes only when the
+# references are read, since a level without place settings fails its
+# routing layers.
+COMPACT_TABLE = [
+    ("tile_compact_good_placed", "tile_compact", "tile_good",        "flow",            [],                                 None,             ""),
+    ("tile_compact_good_final",  "tile_compact", "tile_good",        "flow",            ["--stage", "final", "--stitched"], None,             ""),
+    ("tile_compact_pin_side",    "tile_compact", "tile_pin_side",    "flow",            [],                                 "pin-sides",      "partial_sum[3] is on the north edge"),
+    ("tile_compact_utilization", "tile_compact", "tile_utilization", "flow",            [],                                 "utilization",    "67.6% is outside 51.8 to 60.8%"),
+    ("tile_compact_settings_m7", "tile_compact", "tile_good",        "flow_compact_m7", [],                                 "routing-layers", "tile_compact.place SIGNAL_LAYERS=M2-M7 tops out at M7, not M5"),
+    ("top_compact_good",         "top_compact",  "top_good",         "flow",            ["--stitched"],                     None,             ""),
+    ("top_compact_chain_tile",   "top_compact",  "top_chain_tile",   "flow",            ["--stitched"],                     "chains",         "chain 3 passes 0 tiles, not 1"),
+]
+CASE_TABLE += COMPACT_TABLE
+
 
 @pytest.mark.parametrize("name, level, layout, flow, options, failing, message", CASE_TABLE,
                          ids=[case[0] for case in CASE_TABLE])
@@ -96,6 +111,17 @@ def test_case_missing_layout():
     assert code != 0, output
     assert set(item_status(output).values()) == {"FAIL"}, output
     assert "not built" in output
+
+
+# A compact level whose settings file is missing can't be judged
+def test_case_compact_without_settings():
+    code, output = run_checker("--level", "tile_compact",
+                               "--def", os.path.join(CASES, "tile_good.def"),
+                               "--lef", os.path.join(CASES, "cells.lef"),
+                               "--flow-dir", os.path.join(CASES, "flow_m7"))
+    assert code != 0, output
+    assert set(item_status(output).values()) == {"FAIL"}, output
+    assert "cannot run" in output and "tile_compact.mk" in output, output
 
 
 def test_case_files_match_generator(tmp_path):

@@ -571,6 +571,23 @@ def write_settings(folder, level, signal, clock, pdn):
         settings.write("\n".join(lines))
 
 
+# A compact level's settings take the released level's by reference, as
+# flow/tile_compact.mk and flow/top_compact.mk do, with a stage's own values
+# in OWN.
+def write_compact_settings(folder, level, base, own=None):
+    os.makedirs(folder, exist_ok=True)
+    own = own or {}
+    stages = " ".join(stage for stage in ("pdn", "place", "report") if stage not in own)
+    lines = [banner(f"{level}.mk", f"Flow settings of the {level} checker cases").rstrip("\n"), ""]
+    lines.append(f"$(foreach stage,{stages}, \\")
+    lines.append(f"  $(eval {level}.$(stage) := $({base}.$(stage))))")
+    for stage, value in own.items():
+        lines.append(f"{level + '.' + stage:<20} := {value}")
+    lines.append("")
+    with open(os.path.join(folder, f"{level}.mk"), "w") as settings:
+        settings.write("\n".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", default=os.path.dirname(os.path.abspath(__file__)))
@@ -587,6 +604,15 @@ def main():
                    "MACRO_ROWS_HALO_X=2 MACRO_ROWS_HALO_Y=2")
     write_settings(os.path.join(folder, "flow_m7"), "tile", "M2-M7", "M4-M7",
                    "TAP_CELL=TAPCELL_ASAP7_75t_L PDN_STRAP_LAYER=M5")
+    write_compact_settings(os.path.join(folder, "flow"), "tile_compact", "tile")
+    write_compact_settings(os.path.join(folder, "flow"), "top_compact", "top")
+
+    # The compact tile's placement taken to M7 over released settings that
+    # hold
+    write_settings(os.path.join(folder, "flow_compact_m7"), "tile", "M2-M5", "M4-M5",
+                   "TAP_CELL=TAPCELL_ASAP7_75t_L PDN_STRAP_LAYER=M5")
+    write_compact_settings(os.path.join(folder, "flow_compact_m7"), "tile_compact", "tile",
+                           {"place": "$(filter-out SIGNAL_LAYERS=%,$(tile.place)) SIGNAL_LAYERS=M2-M7"})
 
     good = tiles["tile_good.def"]
     print(f"tile_good.def utilization {100 * good.cell_area() / good.core_area():.1f}%")
