@@ -63,16 +63,21 @@ reset-check:
 # -----------------------------------------------------------------------------
 
 # The patch takes the reset off one control register in a copy of the RTL.
-# The target passes only when the check fails and names that output.
+# The target passes only when the check fails and names that output. The
+# copy is of RESET_CHECK_FAULT_RTL, and the patch's rtl/ is the one in
+# RESET_CHECK_FAULT_ROOT: the released RTL by default, or a patched copy
+# such as the compact derivative's in build/compact/src.
 RESET_CHECK_FAULT_DIR = $(RESET_CHECK_DIR)/fault
+RESET_CHECK_FAULT_RTL = $(top.RTL_FILES)
+RESET_CHECK_FAULT_ROOT = .
 
 reset-check-fault:
 	@$(reset_check_inputs)
 	@rm -rf $(RESET_CHECK_FAULT_DIR)
 	@mkdir -p $(RESET_CHECK_FAULT_DIR)
-	@cp --parents $(top.RTL_FILES) $(RESET_CHECK_FAULT_DIR)/
-	@patch --batch --forward --silent -p1 -d $(RESET_CHECK_FAULT_DIR) < $(RESET_CHECK_PATCH)
-	@$(call reset_check_sim,fault,$(RESET_CHECK_ICG) $(addprefix $(RESET_CHECK_FAULT_DIR)/,$(top.RTL_FILES)),+start=x); \
+	@cp --parents $(RESET_CHECK_FAULT_RTL) $(RESET_CHECK_FAULT_DIR)/
+	@patch --batch --forward --silent -p1 -d $(RESET_CHECK_FAULT_DIR)/$(RESET_CHECK_FAULT_ROOT) < $(RESET_CHECK_PATCH)
+	@$(call reset_check_sim,fault,$(RESET_CHECK_ICG) $(addprefix $(RESET_CHECK_FAULT_DIR)/,$(RESET_CHECK_FAULT_RTL)),+start=x); \
 	test $$status -eq 1 \
 	  && grep -q 'RESET CHECK FAIL' $(RESET_CHECK_DIR)/fault.log \
 	  && grep -q 'UNKNOWN $(RESET_CHECK_FAULT) ' $(RESET_CHECK_DIR)/fault.log \
