@@ -7,13 +7,17 @@ EQUIV_TOOL      := eqcheck
 EQUIV_THREADS   := 4
 EQUIV_WALL_S    := 1800
 EQUIV_JOB       := tools/eqcheck_tile.yaml.in
-EQUIV_DIR       := $(BUILD)/checks/eqcheck_tile
-EQUIV_INPUTS    := $(EQUIV_DIR)/inputs
 SCAN_OUTPUTS    := scan_out
+
+# The tile level that is proved: the released tile, or tile_compact, which
+# has the same RTL in another outline
+EQUIV_LEVEL     ?= tile
+EQUIV_DIR       := $(BUILD)/checks/eqcheck_$(EQUIV_LEVEL)
+EQUIV_INPUTS    := $(EQUIV_DIR)/inputs
 
 # The last placed database of the tile, with its chain stitched
 EQUIV_STAGE     ?= stitch
-PLACED_NETLIST  := $(BUILD)/checks/tile/$(EQUIV_STAGE).v
+PLACED_NETLIST  := $(BUILD)/checks/$(EQUIV_LEVEL)/$(EQUIV_STAGE).v
 CANDIDATE       := $(EQUIV_INPUTS)/$(EQUIV_STAGE).v
 INVERTED        := $(EQUIV_INPUTS)/$(EQUIV_STAGE)_inverted.v
 
@@ -24,11 +28,11 @@ INVERTED        := $(EQUIV_INPUTS)/$(EQUIV_STAGE)_inverted.v
 # -----------------------------------------------------------------------------
 
 # Taps have no function and no timing view, so they stay out of the netlist.
-$(PLACED_NETLIST): $(BUILD)/tile/$(EQUIV_STAGE).odb
+$(PLACED_NETLIST): $(BUILD)/$(EQUIV_LEVEL)/$(EQUIV_STAGE).odb
 	@mkdir -p $(@D)
 	@rm -f $@
 	@printf 'read_db %s\nwrite_verilog -remove_cells {%s} %s\n' \
-	    $< '$(call setting,tile,pdn,TAP_CELL)' $@ > $(@D)/write_$(EQUIV_STAGE).tcl
+	    $< '$(call setting,$(EQUIV_LEVEL),pdn,TAP_CELL)' $@ > $(@D)/write_$(EQUIV_STAGE).tcl
 	@$(PNR_TOOL) -threads $(EQUIV_THREADS) -no_splash -exit $(@D)/write_$(EQUIV_STAGE).tcl \
 	    $(call run_stage,$(@D)/write_$(EQUIV_STAGE).log)
 
@@ -38,29 +42,29 @@ $(PLACED_NETLIST): $(BUILD)/tile/$(EQUIV_STAGE).odb
 
 # eqcheck refuses inputs in its working folder and paths through a link, so
 # every input lies in inputs/ and the job runs in the real folder.
-$(EQUIV_INPUTS)/ref.v: $(tile.RTL_FILES) $(SLOW_LIBS)
+$(EQUIV_INPUTS)/ref.v: $($(EQUIV_LEVEL).RTL_FILES) $(SLOW_LIBS)
 	@mkdir -p $(@D)
 	@rm -f $@
-	@$(SYNTH_TOOL) ref --top $(tile.DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIBS)) \
+	@$(SYNTH_TOOL) ref --top $($(EQUIV_LEVEL).DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIBS)) \
 	    $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --threads $(EQUIV_THREADS) \
-	    --findings $(@D)/ref.findings -o $@ $(tile.RTL_FILES) $(call run_stage,$(EQUIV_DIR)/ref.log)
+	    --findings $(@D)/ref.findings -o $@ $($(EQUIV_LEVEL).RTL_FILES) $(call run_stage,$(EQUIV_DIR)/ref.log)
 	@grep -v '^wire ' $(@D)/ref.findings | sed 's/^/reference finding: /'
 
-$(EQUIV_INPUTS)/stages.stamp: $(BUILD)/tile/synth.v
+$(EQUIV_INPUTS)/stages.stamp: $(BUILD)/$(EQUIV_LEVEL)/synth.v
 	@mkdir -p $(@D)
 	@rm -rf $(@D)/stages
-	@cp -r $(BUILD)/tile/synth_stages $(@D)/stages
+	@cp -r $(BUILD)/$(EQUIV_LEVEL)/synth_stages $(@D)/stages
 	@touch $@
 
 $(CANDIDATE): $(PLACED_NETLIST) tools/netlist_copy.py
 	@mkdir -p $(@D)
-	@$(PYTHON) tools/netlist_copy.py --top $(tile.DESIGN_NAME) \
+	@$(PYTHON) tools/netlist_copy.py --top $($(EQUIV_LEVEL).DESIGN_NAME) \
 	    $(addprefix --drop-port ,$(SCAN_OUTPUTS)) $< $@
 
 # One gate swapped for its complement, which the proof must reject
 $(INVERTED): $(PLACED_NETLIST) tools/netlist_copy.py
 	@mkdir -p $(@D)
-	@$(PYTHON) tools/netlist_copy.py --top $(tile.DESIGN_NAME) \
+	@$(PYTHON) tools/netlist_copy.py --top $($(EQUIV_LEVEL).DESIGN_NAME) \
 	    $(addprefix --drop-port ,$(SCAN_OUTPUTS)) --invert-gate $< $@
 
 # equivalence_job NAME,CANDIDATE: the job file from the template
