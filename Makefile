@@ -653,6 +653,7 @@ views-update: $(BUILT_VIEWS)
 
 include scripts/eco.mk
 include scripts/compact.mk
+include scripts/compact_checks.mk
 include tools/eco_bench.mk
 include scripts/eco_bench.mk
 
