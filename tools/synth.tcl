@@ -32,6 +32,11 @@ foreach box $::env(BLACKBOXES) {
 }
 read_rtl -top $top {*}$boxes {*}$::env(RTL_FILES)
 
+# Modules kept whole, so that layout can place their logic as one
+if {[info exists ::env(KEEP_MODULES)] && $::env(KEEP_MODULES) ne ""} {
+  set_keep_hierarchy {*}$::env(KEEP_MODULES)
+}
+
 # Registers pair one to one with the RTL, for the sign-off RTL check and the
 # equivalence proof of the scan netlist.
 set_register_policy keep
