@@ -284,7 +284,8 @@ top_setting     = $(call setting,$*,$(1),$(2))
 top_rule        = $(foreach level,$(TOP_LEVELS),$(BUILD)/$(level)/$(1))
 
 $(call top_rule,floorplan.stamp): $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v flow/top_floorplan.py flow/top_macros.tcl flow/floorplan.tcl \
-                            $(FLOW_SCRIPTS) $$($$*.SDC_FILE) $$($$*.LIB_FILES) $$($$*.MACRO_LEF) FORCE
+                            $(FLOW_SCRIPTS) $$($$*.SDC_FILE) $$($$*.LIB_FILES) $$($$*.MACRO_LEF) \
+                            $$(filter-out flow/top_macros.tcl,$$(call setting,$$*,floorplan,MACRO_PLACEMENT_TCL)) FORCE
 	$(call stamp,$(PNR_VERSION) $($*.floorplan) $(call layout_env,$*))
 
 $(call top_rule,floorplan.odb): $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
@@ -304,6 +305,7 @@ $(call top_rule,floorplan.odb): $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.s
 	    --route-fill    $(call top_setting,floorplan,BAND_ROUTE_FILL) \
 	    --strip-min     $(call top_setting,floorplan,LOGIC_STRIP_MIN) \
 	    --sram-channel  $(call top_setting,floorplan,SRAM_CHANNEL) \
+	    $(if $(call top_setting,floorplan,SRAM_PAIR_CHANNELS),--pair-channels $(call listed,$(call top_setting,floorplan,SRAM_PAIR_CHANNELS))) \
 	    --sram-gap      $(call top_setting,floorplan,SRAM_GAP) \
 	    --sram-order    $(call listed,$(call top_setting,floorplan,SRAM_ORDER)) \
 	    --site-width    $(SITE_WIDTH) \

@@ -17,6 +17,7 @@
     "build/compact/src/rtl/register_file.sv",
     "build/compact/src/rtl/apb_bridge.sv",
     "build/compact/src/rtl/pass_through.sv",
+    "build/compact/src/rtl/bank_select.sv",
     "build/compact/src/rtl/jdd_top.sv"
   ],
   "inc": [],

@@ -21,17 +21,42 @@ top_compact.DONT_USE          := $(top.DONT_USE)
 # -----------------------------------------------------------------------------
 
 # The band is sized, as in the released top, from the east-west nets at the
-# busiest cut through the SRAM row, which the compact RTL and SRAM order
-# bring down (the specification's floorplan of the compact derivative). The
-# three copies of each bank stand together, so that their read selection
-# and write data stay beside them, with the weight pair at the middle next
-# to the broadcast register.
+# busiest cut through the SRAM row. The weight pair's channel is widened to
+# 54 um at the middle of the row and holds the top's central logic (shuffle,
+# reduction, requantizer, registers), whose wires then cross no SRAM. The
+# three copies of each bank stand together, so that one selected word a bank
+# and reader runs along the band. The count on the placed top and the
+# derivation are in the specification's floorplan of the compact derivative.
 top_compact.floorplan := $(filter-out BAND_WIRES=%,$(top.floorplan)) \
+                         SRAM_PAIR_CHANNELS=10.8,10.8,10.8,86.4,10.8,10.8,10.8 \
                          BAND_WIRES=1600
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# The bank selects are kept whole. Flattened, their gates were merged with
+# the shuffle's rotation and the streamer's bank choice, and every SRAM word
+# then ran along the band to them.
+top_compact.synth := $(top.synth) \
+                     KEEP_MODULES=bank_select
 
 # -----------------------------------------------------------------------------
 # Other stages
 # -----------------------------------------------------------------------------
 
-$(foreach stage,synth scan pdn pins place report stitch cts groute route final stream abstract, \
+$(foreach stage,scan pdn pins place report stitch groute route final stream abstract, \
   $(eval top_compact.$(stage) := $(top.$(stage))))
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The SRAM row is 76 um wider than the released one, for the middle channel,
+# so the streamer's read of the westmost bank crosses about 400 um of band.
+# The SRAMs are clocked 60 ps ahead of the registers' mean, not 15, which
+# the write data, address and enable paths into them can spare. The bound
+# on an SRAM's distance from the mean grows with it.
+top_compact.cts := $(filter-out SRAM_CLOCK_ADVANCE=% SRAM_SKEW_LIMIT=%,$(top.cts)) \
+                   SRAM_CLOCK_ADVANCE=60 \
+                   SRAM_SKEW_LIMIT=80

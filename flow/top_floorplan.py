@@ -64,6 +64,8 @@ def main():
     parser.add_argument("--route-fill", type=float, required=True)
     parser.add_argument("--strip-min", type=float, required=True)
     parser.add_argument("--sram-channel", type=float, required=True)
+    parser.add_argument("--pair-channels", type=float, nargs="+", metavar="WIDTH",
+                        help="the channel of each pair, west to east, in place of --sram-channel")
     parser.add_argument("--sram-gap", type=float, required=True)
     parser.add_argument("--sram-order", nargs="+", required=True)
     parser.add_argument("--site-width", type=float, required=True)
@@ -129,8 +131,17 @@ def main():
     if len(options.sram_order) % 2:
         sys.exit("top_floorplan: the SRAM order must hold whole pairs")
     pairs = len(options.sram_order) // 2
-    pair_width = 2 * sram_width + options.sram_channel
-    sram_row_width = pairs * pair_width + (pairs - 1) * options.sram_gap
+    pair_channels = options.pair_channels or [options.sram_channel] * pairs
+    if len(pair_channels) != pairs:
+        sys.exit(f"top_floorplan: {len(pair_channels)} channel widths for {pairs} SRAM pairs")
+    for width in pair_channels:
+        if abs(width / options.site_width - round(width / options.site_width)) > 1e-6:
+            sys.exit(f"top_floorplan: channel {width} is not a whole number of sites")
+    pair_x = [pair * (2 * sram_width + options.sram_channel + options.sram_gap) for pair in range(pairs)]
+    if options.pair_channels:
+        pair_x = [sum(2 * sram_width + width + options.sram_gap for width in pair_channels[:pair])
+                  for pair in range(pairs)]
+    sram_row_width = pair_x[-1] + 2 * sram_width + pair_channels[-1]
     sram_x0 = snap_down((core[0] + core[2]) / 2 - sram_row_width / 2, options.site_width)
     sram_y = snap_down((band[1] + band[3]) / 2 - sram_height / 2, options.y_step)
     if sram_y - band[1] < options.strip_min or band[3] - sram_y - sram_height < options.strip_min:
@@ -139,8 +150,8 @@ def main():
     srams = []
     channels = []
     for pair in range(pairs):
-        west_x = sram_x0 + pair * (pair_width + options.sram_gap)
-        east_x = west_x + sram_width + options.sram_channel
+        west_x = sram_x0 + pair_x[pair]
+        east_x = west_x + sram_width + pair_channels[pair]
         srams.append((options.sram_order[2 * pair], west_x, sram_y, "MY"))
         srams.append((options.sram_order[2 * pair + 1], east_x, sram_y, "R0"))
         channels.append([west_x + sram_width, sram_y, east_x, sram_y + sram_height])
@@ -171,6 +182,7 @@ def main():
         "aspect_ratio": microns(die_width / die_height),
         "sram_row_um": [microns(value) for value in sram_row],
         "sram_channel_um": options.sram_channel,
+        "sram_pair_channels_um": pair_channels,
         "sram_channels_um": [[microns(value) for value in box] for box in channels],
         "logic_strip_um": [microns(sram_y - band[1]), microns(band[3] - sram_y - sram_height)],
     }

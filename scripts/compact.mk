@@ -24,7 +24,9 @@ compact-source: $(COMPACT_PATCHED)
 
 # Both descriptions follow the released ones, with every RTL and bench file
 # taken from the patched copy. They are committed, since sign-off reads them.
-compact_design  = $(PYTHON) $(ECO_DESIGN_TOOL) --design designs/$(1).json --source-dir $(COMPACT_SOURCE_DIR) --out $(2)
+COMPACT_NEW_RTL := rtl/bank_select.sv
+compact_design  = $(PYTHON) $(ECO_DESIGN_TOOL) --design designs/$(1).json --source-dir $(COMPACT_SOURCE_DIR) \
+                      --add $(COMPACT_NEW_RTL) --out $(2)
 
 compact-design:
 	$(call compact_design,jdd_tile,designs/jdd_tile_compact.json)

@@ -19,6 +19,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True, help="released design description")
     parser.add_argument("--source-dir", required=True, help="folder holding the patched rtl/ and tb/")
+    parser.add_argument("--add", nargs="*", default=[], metavar="FILE",
+                        help="new files of the patch, listed before the top's file wherever it stands")
+    parser.add_argument("--top-file", default="rtl/jdd_top.sv")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -26,6 +29,11 @@ def main():
         design = json.load(handle)
 
     source_dir = arguments.source_dir.rstrip("/")
+    for key in ("files", "bench"):
+        files = design[key] if key == "files" else design["bench"]["files"]
+        if arguments.top_file in files:
+            at = files.index(arguments.top_file)
+            files[at:at] = arguments.add
     design["files"] = [moved(path, source_dir) for path in design["files"]]
     design["bench"]["files"] = [moved(path, source_dir) for path in design["bench"]["files"]]
 
