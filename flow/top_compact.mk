@@ -54,9 +54,9 @@ $(foreach stage,scan pdn pins place report stitch groute route final stream abst
 
 # The SRAM row is 76 um wider than the released one, for the middle channel,
 # so the streamer's read of the westmost bank crosses about 400 um of band.
-# The SRAMs are clocked 60 ps ahead of the registers' mean, not 15, which
+# The SRAMs are clocked 50 ps ahead of the registers' mean, not 15, which
 # the write data, address and enable paths into them can spare. The bound
 # on an SRAM's distance from the mean grows with it.
 top_compact.cts := $(filter-out SRAM_CLOCK_ADVANCE=% SRAM_SKEW_LIMIT=%,$(top.cts)) \
-                   SRAM_CLOCK_ADVANCE=60 \
-                   SRAM_SKEW_LIMIT=80
+                   SRAM_CLOCK_ADVANCE=50 \
+                   SRAM_SKEW_LIMIT=100
