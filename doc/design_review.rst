@@ -18,7 +18,8 @@ operation, limits, errors, resets and mode changes, and the area, timing and
 power budgets. Findings R1 to R14 come from that review and S1 to S3 from a
 second review of the corrected plan, and each of their fixes is now part of
 the Horley-JDD Engine Specification or the Horley-JDD Interface. Findings E1
-to E4 come from the review of the release 1.1 ECO (Section 4).
+to E4 come from the review of the release 1.1 ECO (Section 4), and C1 to
+C5 from the review of the compact derivative of release 2.0 (Section 5).
 
 Testbench runs are named by their ``+test`` plusarg, and implementation
 runs (R-01 and on) are those of the Implementation Runs table. Where a check
@@ -372,3 +373,78 @@ with a synchronous reset. A core reset clears the run enable and
 ``pclk`` cycles after the first, long after the packer has emptied, so no
 pending packer state meets it. A sign-off configuration that includes the
 locked limits of ``jdd_top`` passes the lock check.
+
+Review of the Compact Derivative
+================================
+
+The compact derivative (release 2.0) builds the engine of release 1.1 in an
+outline a quarter smaller (Horley-JDD Engine Specification, Section
+"Compact derivative (release 2.0)"). The findings of the review of its
+plan, their fixes and their coverage are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 34 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - If only the pass-through may run over the SRAMs, the strips must
+       carry 1,215 of 1,600 nets, which needs a band of 131.4 um and a die
+       of about 149,600 um2, 9% over the target.
+     - High
+     - Every east-west net may use M6 over the SRAMs at the same route
+       fill as in the strips, and the band is derived under that rule
+       (``BAND_WIRES`` and ``SRAM_ROW_TRACKS`` of the top's floorplan).
+     - The count by cut and class (R-37, R-44) and the compact top's
+       global and detailed routes (R-46): no overflow, no router
+       violation, at most 58.7% of the M6 tracks used over an SRAM.
+   * - C2
+     - An RTL change behind a parameter is simulated, mutated and compared
+       as 1.x, because a configuration cannot set the top's parameters,
+       and switching the default edits the frozen RTL.
+     - Medium
+     - The change is a patch on the 1.1 RTL (``compact/rtl.patch``) that
+       make applies to a copy under ``build/compact/src``, with the new
+       module ``bank_select``. ``rtl/`` and ``eco/`` are unchanged.
+     - The compact top's design, bench, rtl and equivalence checks on the
+       patched copy (R-48). The 1.x DEF and netlists are unchanged by the
+       rebuild after the flow changes (R-46 record), and ``make signoff``
+       runs the 1.0 configuration's ``--only rebuilt``.
+   * - C3
+     - The compact top can be judged against the 1.x tile's run, since
+       both tiles are named ``jdd_tile``.
+     - Low
+     - The compact top's ``jdd_tile`` macro entry names the compact tile's
+       LEF, GDS, Liberty and sign-off report.
+     - The levels check of the compact top's whole run (R-48).
+   * - C4
+     - Counted as 2 x 192 broadcast and 2 x 176 sums, the plan's own nets
+       leave only 479 of 1,600 for SRAM traffic, about 690 short.
+     - Medium
+     - The count on the placed 1.x top comes first, by cut and class with
+       each net once. No arrangement tried reached 1,600: the busiest cut
+       of the compact top carries 2,080 nets. The band drawn for 1,600
+       routes them at a fill of 0.91 of its derived tracks, so the outline
+       of the target stands.
+     - ``make band-count``, runs R-37 to R-46 (runs/compact_wires.rst),
+       and the specification's derivation.
+   * - C5
+     - A register in the spare handoff edge makes the tile period 10,636
+       cycles and fails the locked workload run.
+     - High
+     - No datapath stage is added. The patch moves the buffer selections
+       into ``bank_select`` and copies the result word register per bank,
+       both of which change no cycle at a port.
+     - The locked workload run on the compact RTL and netlists (R-47,
+       R-48), which requires exactly two tile periods of 10,635 cycles,
+       and the handoff assertion of ``layer_sequencer`` in every bench run.
+
+The review found no fault in the target's arithmetic (742 x 185 um at 4.01:1
+with an 85 x 33 um tile), the tile's 131 signal pins on an edge of about
+85 um, the shorter broadcast and pass-through wires, the compact levels'
+locked limits, or the lock check with the bench locked.
+

@@ -835,3 +835,151 @@ stays that of release 1.0, and the ECO is applied to it as a patch. The
 review of the change is given in the Horley-JDD Design Review, Section
 "Review of the Quad-Ready ECO", and the rules at the ports of both releases
 in the Horley-JDD Interface, Section "Concurrent requests".
+
+Compact derivative (release 2.0)
+================================
+
+The compact derivative is the engine of release 1.1 in a smaller outline,
+for an integrator whose area budget the 183,370 um2 of release 1.x does not
+meet. Its levels are ``jdd_tile_compact`` and ``jdd_top_compact``, whose
+modules keep the names ``jdd_tile`` and ``jdd_top``. Ports, port budgets,
+clocks, modes, resets, function and every cycle at a port are those of
+release 1.1. The target is a die of at most 137,500 um2, a quarter less
+than release 1.x, at about 4:1.
+
+Wires across the SRAM row
+-------------------------
+
+The band's height is set by the east-west nets that cross the SRAM row,
+where only M6 passes over an SRAM. ``scripts/band_count.py`` counts them on
+a placed top at the west edge, the middle and the east edge of every SRAM.
+A net counts once at a cut when it has pins on both sides of it, and takes
+the first of the following classes that it meets.
+
+==================  ==========================================================
+Class               Nets
+==================  ==========================================================
+Pass-through        from the ``pass_in`` pins and the pass-through registers
+                    through repeaters, and into the ``pass_out`` pins
+Broadcast           from the shuffle's broadcast register to the tiles
+Returning sums      from the tiles' ``partial_sum`` pins to the first register
+Read data           from an SRAM's read port through logic to the first
+                    register
+Write data          from the last register through logic into an SRAM's
+                    write data
+Address, control    from the last register into an SRAM's address, chip
+                    enable and write enable
+Other               every other net
+==================  ==========================================================
+
+The busiest cuts of the placed release 1.x top and of the placed compact
+top are given in the following table (runs R-37 and R-44).
+
+==================  ====================  ====================
+Class               1.x, east of weight   Compact, west of
+                    SRAM 0 (x 421.2 um)   bank 2 buffer 1
+                                          (x 456.3 um)
+==================  ====================  ====================
+Pass-through        385                   385
+Broadcast           48                    196
+Returning sums      76                    129
+Read data           1,310                 706
+Write data          527                   413
+Address, control    58                    44
+Other               516                   207
+Total               2,920                 2,080
+==================  ====================  ====================
+
+In release 1.x every SRAM's read word ran along the band, because the
+shuffle's and the streamer's choices of buffer were merged by synthesis
+with their later choices of bank and row and placed near their far
+registers. The write data of each buffer ran to all four of its banks from
+one multiplexer. The logic at the middle of the band (shuffle, reduction,
+requantizer and registers) spread over the weight SRAMs, so its own wires
+crossed them too.
+
+Means
+-----
+
+The compact derivative takes the following means, each judged on a placed
+top (runs R-39 to R-44).
+
+1. Each bank's words of the reading and of the draining buffer are chosen
+   in a module of their own (``bank_select``), one per bank, which
+   synthesis keeps whole. Its gates are placed in the logic channels beside
+   the bank's three SRAMs, so that one word a bank and reader runs along
+   the band.
+2. The result word register stands in one copy per bank, so that each
+   SRAM's write data multiplexer lies beside it and only the lane values
+   run along the band. Every copy takes the same writes.
+3. The weight pair's channel at the middle of the row is widened from 10.8
+   to 86.4 um and holds the central logic, whose wires then cross no SRAM.
+4. The three copies of each bank stay together, in the order of release
+   1.x.
+
+Means 1 and 2 are a patch on the RTL of release 1.1 (``compact/rtl.patch``),
+which make applies to a copy under ``build/compact/src``. They change no
+cycle at any port and add no register stage to the datapath, so the tile
+period stays 10,635 cycles. Both are purely structural: the words at every
+SRAM pin are those of release 1.1 whenever the SRAM reads or writes.
+
+Derivation
+----------
+
+The outline is drawn for 1,600 nets at the busiest cut, the most that the
+target allows with a tile of about 85 x 33 um. Every east-west net may use
+M6 over the SRAMs at the same route fill as in the strips.
+
+.. code-block:: text
+
+   tracks needed      1,600 / 0.7 (route fill)           = 2,286
+   over the SRAMs     84 um x 0.9 / 0.064 um (M6)        = 1,181
+   strips             (2,286 - 1,181) / 36.63 per um     = 30.2 um
+   band               84 + 30.2, in whole rows           = 114.21 um
+
+The tile keeps the core area of release 1.x (2,701 um2, 60% of the placed
+scan netlist) in a new shape of 62 double rows (33.48 um) by 195 steps of
+0.432 um (84.24 um), which keeps its die under the 2,831.4 um2 of release
+1.x. With channels of 8.208 um and margins of 2.16 um the die is
+
+.. code-block:: text
+
+   width  = 8 x 84.24 + 7 x 8.208 + 2 x 2.16  = 735.696 um
+   height = 2 x 33.48 + 114.21    + 2 x 2.16  = 185.49 um
+
+which gives 136,464 um2 at 3.97:1. The placed compact top counts 2,080 nets
+at its busiest cut, which is 0.91 of the band's 2,286 tracks rather than
+the estimate's 0.7. Its global route has no overflow, and the routed top
+uses at most 58.7% of the M6 tracks over any SRAM (R-46). The figures of
+both releases are given in the following table.
+
+==================================  ==================  ==================
+Quantity                            Release 1.x         Release 2.0
+==================================  ==================  ==================
+Nets at the busiest cut (placed)    2,920               2,080
+Band                                153.36 um           114.21 um
+Tile                                98.928 x 28.62 um   84.24 x 33.48 um
+Tile area                           2,831.3 um2         2,820.4 um2
+Channel between tiles               8.208 um            8.208 um
+Edge margin                         2.16 um             2.16 um
+SRAM row                            316.16 um           391.76 um
+Die                                 853.2 x 214.92 um   735.696 x 185.49 um
+Die area                            183,370 um2         136,464 um2
+Aspect ratio                        3.97:1              3.97:1
+==================================  ==================  ==================
+
+SRAM row and clocking
+---------------------
+
+The SRAM pairs stand in the order of release 1.x, with the weight pair's
+channel of 86.4 um on the die's centre line, so the row is 14 x 16.72 +
+6 x 10.8 + 86.4 + 6 x 1.08 = 391.76 um long. The streamer's read of the
+westmost bank then crosses about 400 um of band in one cycle. It missed by
+65.8 ps at global route while the SRAMs were clocked 15 ps ahead of the
+registers' mean arrival, as in release 1.x, so the compact top clocks them
+50 ps ahead, which the paths into the SRAMs can spare. Each SRAM's clock
+gate hangs on the tap nearest that target, and the SRAMs lie from 61.4 ps
+ahead of to 13.6 ps behind the mean (R-46), within a bound of 100 ps.
+
+The pass-through keeps its repeater chains of release 1.x at most 150 um
+apart, which on the shorter die gives five repeaters a bit.

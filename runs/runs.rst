@@ -57,6 +57,25 @@ R-35   top     sign-off        +28.5      0         +9.7 FF    n/a       0      
 R-36   top     DRC             n/a        n/a       n/a        n/a       0      n/a                   eco
 =====  ======  ==============  =========  ========  =========  ========  =====  ====================  ===============
 
+The runs of the compact derivative (release 2.0) are listed in the
+following table, with the same columns. Its levels are the compact tile
+(``jdd_tile_compact``) and the compact top (``jdd_top_compact``).
+
+=====  ============  ==============  =========  ========  =========  ========  =====  ====================  ===============
+Run    Level         Stage reached   WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)            Record
+=====  ============  ==============  =========  ========  =========  ========  =====  ====================  ===============
+R-37   top (1.x)     wire count      n/a        n/a       n/a        n/a       n/a    n/a                   compact_wires
+R-38   tile compact  finished        +35.2      0         +11.8 FF   0         0      1,601 of 2,701        compact_wires
+R-39   top compact   placement       -20.9      -107.1    +18.1      n/a       n/a    7,518 of 132,503      compact_wires
+R-40   top compact   placement       -996.5     -882,062  +18.2      n/a       n/a    n/a                   compact_wires
+R-41   top compact   placement       +42.4      0         +18.0      n/a       n/a    n/a                   compact_wires
+R-42   top compact   placement       +45.1      0         +18.1      n/a       n/a    n/a                   compact_wires
+R-43   top compact   placement       +25.5      0         +18.2      n/a       n/a    n/a                   compact_wires
+R-44   top compact   global route    -65.8 GR   -4,637    +10.2 FF   0         n/a    7,232 of 132,503      compact_wires
+R-45   top compact   clock tree      n/a        n/a       n/a        n/a       n/a    n/a                   compact_wires
+R-46   top compact   finished        +25.9      0         +9.8 FF    0         0      72,604 of 132,503     compact_wires
+=====  ============  ==============  =========  ========  =========  ========  =====  ====================  ===============
+
 The Area column is taken from two reports. At placement (R-01 to R-03,
 R-05 and R-07) it is the placement report's cell area, which counts every
 standard cell, buffer and tap and leaves out macros and fillers. From the

@@ -9,6 +9,7 @@
 
 import argparse
 import json
+import re
 import sys
 
 import odb
@@ -71,6 +72,47 @@ def spread(start, kinds, kind, forward):
     return reached
 
 
+# -----------------------------------------------------------------------------
+# Routed wires
+# -----------------------------------------------------------------------------
+
+POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+
+
+# Horizontal segments of the signal wiring of a routed DEF, by layer, as
+# (y, x low, x high) in database units
+def routed_segments(def_file, layers):
+    segments = {layer: [] for layer in layers}
+    in_nets = False
+    with open(def_file) as source:
+        for line in source:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "NETS":
+                in_nets = True
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == "NETS":
+                break
+            if not in_nets:
+                continue
+            for keyword in ("ROUTED", "NEW", "FIXED", "COVER"):
+                if keyword in words:
+                    at = words.index(keyword)
+                    layer = words[at + 1] if at + 1 < len(words) else ""
+                    if layer not in segments:
+                        break
+                    previous = None
+                    for x, y in POINT.findall(line):
+                        x = previous[0] if x == "*" else int(x)
+                        y = previous[1] if y == "*" else int(y)
+                        if previous is not None and y == previous[1] and x != previous[0]:
+                            segments[layer].append((y, min(x, previous[0]), max(x, previous[0])))
+                        previous = (x, y)
+                    break
+    return segments
+
+
 def pin_x(term):
     box = term.getBBox()
     return (box.xMin() + box.xMax()) / 2
@@ -87,6 +129,8 @@ def main():
     parser.add_argument("--sram", default="fakeram_256x128")
     parser.add_argument("--tile", default="jdd_tile")
     parser.add_argument("--json", required=True)
+    parser.add_argument("--routed-def", help="routed DEF of the same layout, for the wires over each cut")
+    parser.add_argument("--pitch", nargs="+", default=["M2:0.036", "M4:0.048", "M6:0.064"], metavar="LAYER:PITCH")
     options = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -180,6 +224,30 @@ def main():
             cuts.append({"sram": inst.getName(), "place": place, "x_um": round(x / units, 3),
                          "total": sum(counts.values()), **counts})
 
+    # Routed wires across each cut over the SRAM and beside it, against
+    # the layer's tracks there
+    if options.routed_def:
+        pitches = {item.split(":")[0]: float(item.split(":")[1]) for item in options.pitch}
+        segments = routed_segments(options.routed_def, pitches)
+        row = srams[0].getBBox()
+        row_low, row_high = row.yMin(), row.yMax()
+        tiles = [inst.getBBox() for inst in block.getInsts() if kind[inst.getId()] == "tile"]
+        band_low = max((box.yMax() for box in tiles if box.yMax() <= row_low), default=block.getDieArea().yMin())
+        band_high = min((box.yMin() for box in tiles if box.yMin() >= row_high), default=block.getDieArea().yMax())
+        for cut in cuts:
+            x = round(cut["x_um"] * units)
+            over = {layer: sum(1 for y, low, high in wires if low < x < high and row_low <= y <= row_high)
+                    for layer, wires in segments.items()}
+            beside = {layer: sum(1 for y, low, high in wires if low < x < high and band_low <= y <= band_high
+                                 and not row_low <= y <= row_high)
+                      for layer, wires in segments.items()}
+            cut["routed_over_tiles_m6"] = sum(1 for y, low, high in segments["M6"]
+                                              if low < x < high and not band_low <= y <= band_high)
+            tracks = (row_high - row_low) / units / pitches["M6"]
+            cut["routed_over_sram"] = over
+            cut["routed_beside_sram"] = beside
+            cut["m6_use_over_sram_pct"] = round(100 * over["M6"] / tracks, 1)
+
     busiest = max(cuts, key=lambda cut: cut["total"])
     result = {"def": options.def_file, "classes": CLASSES, "cuts": cuts, "busiest": busiest}
     with open(options.json, "w") as out:
@@ -191,6 +259,16 @@ def main():
     for cut in cuts:
         print(f"{cut['x_um']:9.2f} {cut['sram']:<44} {cut['place']:<6} "
               + " ".join(f"{cut[name]:9d}" for name in CLASSES) + f" {cut['total']:6d}")
+    if options.routed_def:
+        print(f"{'x (um)':>9} {'SRAM':<44} {'cut':<6} {'M6 over SRAM':>13} {'use %':>6} "
+              + " ".join(f"{layer + ' strips':>10}" for layer in pitches) + f" {'M6 tiles':>9}")
+        for cut in cuts:
+            print(f"{cut['x_um']:9.2f} {cut['sram']:<44} {cut['place']:<6} {cut['routed_over_sram']['M6']:13d} "
+                  f"{cut['m6_use_over_sram_pct']:6.1f} " + " ".join(f"{cut['routed_beside_sram'][layer]:10d}" for layer in pitches)
+                  + f" {cut['routed_over_tiles_m6']:9d}")
+        tightest = max(cuts, key=lambda cut: cut["m6_use_over_sram_pct"])
+        print(f"Tightest cut over the SRAM row: {tightest['m6_use_over_sram_pct']}% of the M6 tracks at x {tightest['x_um']} um "
+              f"({tightest['place']} of {tightest['sram']})")
     print(f"Busiest cut: {busiest['total']} nets at x {busiest['x_um']} um ({busiest['place']} of {busiest['sram']})")
 
 

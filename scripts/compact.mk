@@ -74,3 +74,47 @@ compact-views-update: $(COMPACT_BUILT_VIEWS)
 	@mkdir -p $(COMPACT_VIEWS_DIR)
 	@cp $(COMPACT_BUILT_VIEWS) $(COMPACT_VIEWS_DIR)/
 	@echo "views: $(COMPACT_VIEWS_DIR)/ updated from the build"
+
+# -----------------------------------------------------------------------------
+# East-west nets across the SRAM row
+# -----------------------------------------------------------------------------
+
+# The count by cut and class on the placed 1.x top and on the placed compact
+# top, with the compact top's routed wires over each cut
+# (runs/compact_wires.rst).
+BAND_COUNT      := openroad -python -exit scripts/band_count.py
+BAND_COUNT_DIR  := $(BUILD)/band_count
+
+.PHONY: band-count
+
+band-count: $(BUILD)/top/place.odb $(BUILD)/top_compact/route.odb
+	@mkdir -p $(BAND_COUNT_DIR)
+	$(BAND_COUNT) --lef $(TECH_LEF) $(SC_LEF) $(top.MACRO_LEF) --def $(BUILD)/top/place.def \
+	    --json $(BAND_COUNT_DIR)/top.json > $(BAND_COUNT_DIR)/top.txt
+	$(BAND_COUNT) --lef $(TECH_LEF) $(SC_LEF) $(top_compact.MACRO_LEF) --def $(BUILD)/top_compact/place.def \
+	    --routed-def $(BUILD)/top_compact/route.def --json $(BAND_COUNT_DIR)/top_compact.json > $(BAND_COUNT_DIR)/top_compact.txt
+	@grep -h -e '^Busiest' -e '^Tightest' $(BAND_COUNT_DIR)/top.txt $(BAND_COUNT_DIR)/top_compact.txt
+
+# -----------------------------------------------------------------------------
+# Hand-off set of release 2.0
+# -----------------------------------------------------------------------------
+
+# The same set as release 1.1's, from the compact levels
+HANDOFF_2_0_DIR := $(BUILD)/handoff-2.0
+COMPACT_TOP_DIR := $(BUILD)/top_compact
+COMPACT_TILE_DIR := $(BUILD)/tile_compact
+
+.PHONY: handoff-2.0
+
+handoff-2.0: $(COMPACT_TOP_DIR)/final.gds $(COMPACT_BUILT_VIEWS) $(COMPACT_TOP_DIR)/final.v $(COMPACT_TOP_DIR)/final.spef \
+             $(COMPACT_TILE_DIR)/final.v $(COMPACT_TILE_DIR)/final.spef $(HANDOFF_SDC)
+	@rm -rf $(HANDOFF_2_0_DIR)
+	@mkdir -p $(HANDOFF_2_0_DIR)
+	@cp $(COMPACT_TOP_DIR)/final.gds $(HANDOFF_2_0_DIR)/jdd_top.gds
+	@cp $(COMPACT_BUILT_VIEWS) $(HANDOFF_SDC) $(HANDOFF_2_0_DIR)/
+	@cp $(COMPACT_TOP_DIR)/final.v $(HANDOFF_2_0_DIR)/jdd_top.v
+	@cp $(COMPACT_TOP_DIR)/final.spef $(HANDOFF_2_0_DIR)/jdd_top.spef
+	@cp $(COMPACT_TILE_DIR)/final.v $(HANDOFF_2_0_DIR)/jdd_tile.v
+	@cp $(COMPACT_TILE_DIR)/final.spef $(HANDOFF_2_0_DIR)/jdd_tile.spef
+	@cd $(HANDOFF_2_0_DIR) && sha256sum * > SHA256SUMS
+	@ls -l $(HANDOFF_2_0_DIR)
