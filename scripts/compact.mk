@@ -118,3 +118,17 @@ handoff-2.0: $(COMPACT_TOP_DIR)/final.gds $(COMPACT_BUILT_VIEWS) $(COMPACT_TOP_D
 	@cp $(COMPACT_TILE_DIR)/final.spef $(HANDOFF_2_0_DIR)/jdd_tile.spef
 	@cd $(HANDOFF_2_0_DIR) && sha256sum * > SHA256SUMS
 	@ls -l $(HANDOFF_2_0_DIR)
+
+# -----------------------------------------------------------------------------
+# Layout pictures
+# -----------------------------------------------------------------------------
+
+# Drawn by the picture rule of the Makefile from each compact level's
+# placement, with the marks of the released levels
+picture.top_compact.lef  = $(TECH_LEF) $(SC_LEF) $(top_compact.MACRO_LEF)
+picture.tile_compact.lef = $(TECH_LEF) $(SC_LEF)
+
+.PHONY: picture-compact
+
+picture-compact:
+	@$(MAKE) --no-print-directory doc/images/jdd_top_compact.png doc/images/jdd_tile_compact.png PICTURE_STAGE=place
