@@ -27,7 +27,7 @@ include flow/top.mk
 include flow/tile_compact.mk
 include flow/top_compact.mk
 
-LEVELS         := tile top
+LEVELS         := tile top tile_compact top_compact
 STAGES         := synth floorplan scan pdn pins place report stitch cts groute route final gds
 
 # -----------------------------------------------------------------------------

@@ -413,3 +413,85 @@ wires. The ECO, its runs and the new paths' slack are recorded in the run
 record Release 1.1 ECO (runs R-22 to R-31). The new wires keep 0.3 um
 from the wires of every other port's net on their own layers.
 
+
+Release 2.0, the compact derivative
+===================================
+
+Release 2.0 is the engine of release 1.1 in a smaller outline, for a chip
+whose area budget the 183,370 um2 of 1.x does not meet. Its macro and tile
+keep the names ``jdd_top`` and ``jdd_tile``, so a chip uses one release or
+the other. ``make handoff-2.0`` gathers its views, the same set as 1.1's,
+in ``build/handoff-2.0``, and its LEF and Liberty are committed in
+``compact/views``.
+
+What stays the same
+-------------------
+
+Ports, their names, directions and widths, the edges and layers of every
+pin group, the port budgets, drivers and loads, the clocks, modes and
+resets, the function and every cycle at a port are those of release 1.1,
+as the Horley-JDD Interface gives them. The locked testbench passes on the
+RTL of release 2.0 with the throughput of 1.1 (20.771 cycles per quad, tile
+period 10,635 cycles). The supply straps keep their width, pitch and
+offsets, and the chip's M8 straps keep their pitch of 40 um and their
+positions (VDD at y = 10 + 40j um, VSS at y = 30 + 40j um).
+
+What changes
+------------
+
+The outline, the pin positions along each edge and the number of supply
+straps and feed points change, as given in the following table (views of
+run R-46, ``compact/views/jdd_top.lef``). Spans are pin edges in um from
+the origin.
+
+===========================  ===============================  ===============================
+Figure                       Release 1.1                      Release 2.0
+===========================  ===============================  ===============================
+Size                         853.2 x 214.92 um                735.696 x 185.49 um
+Area                         183,369.7 um2                    136,464.3 um2
+Band between the tile rows   153.36 um                        114.21 um
+Quad pins, west, M4          y 134.064 to 143.448             y 119.328 to 128.760
+RGB pins, east, M4           y 134.064 to 157.272             y 119.328 to 142.584
+Pass-through pins, M6        y 82.880 to 132.064              y 68.160 to 117.344
+APB, core and test, north    x 416.768 to 433.504             x 358.016 to 375.008
+Scan chain pins, north       x 51.136 to 802.080              x 43.776 to 691.936
+Supply straps on M7          85 of each net, y 2.151 to       73 of each net, y 2.151 to
+                             212.769                          183.339
+M8 straps over the macro     6 VDD, 5 VSS                     5 VDD, 4 VSS
+Feed points (VDD, VSS)       510, 425                         365, 292
+===========================  ===============================  ===============================
+
+The VDD straps stand at x = 5.748 + 10k um and the VSS straps at x = 4.660
++ 10k um, for k from 0 to 72. The pins of each group keep their order and
+pitch, and each ``pass_out_data`` bit still leaves at the height at which
+its ``pass_in_data`` bit enters.
+
+Timing views against 1.1
+------------------------
+
+The ranges of the Liberty arcs of both releases, over every entry of each
+arc's table, are given in the following table in ps, as read from
+``eco/views`` and ``compact/views``. Inputs give the setup and hold
+constraint at the pin, outputs the delay from the rising clock.
+
+================  ==========  ==================  ==================  ==================  ==================
+Pins              Arc         1.1, SS             2.0, SS             1.1, FF             2.0, FF
+================  ==========  ==================  ==================  ==================  ==================
+Quad in           setup       -249.5 to -85.7     -126.0 to 34.7      -172.2 to -57.4     -105.6 to -24.9
+Quad in           hold        209.4 to 342.1      77.4 to 271.1       153.1 to 231.4      90.2 to 177.9
+``quad_ready``    clock to Q  728.4 to 936.0      667.2 to 871.8      437.1 to 543.2      401.8 to 505.9
+``rgb_ready``     setup       -71.3 to 6.3        -33.7 to 44.3       -59.6 to -8.4       -27.2 to 23.7
+``rgb_ready``     hold        284.1 to 390.8      231.6 to 307.9      183.0 to 246.8      145.7 to 194.2
+RGB out           clock to Q  618.3 to 1022.8     501.8 to 886.0      366.1 to 541.8      297.4 to 470.5
+Pass-through in   setup       -274.2 to -88.9     -168.7 to 45.8      -184.4 to -88.5     -130.3 to -22.9
+Pass-through in   hold        205.5 to 369.6      76.9 to 277.3       156.1 to 246.0      93.5 to 192.1
+Pass-through out  clock to Q  615.4 to 1031.7     506.4 to 897.6      361.6 to 547.9      302.8 to 478.9
+``clk``           insertion   384.1 to 519.9      314.7 to 478.6      237.0 to 337.3      197.6 to 311.3
+================  ==========  ==================  ==================  ==================  ==================
+
+The clock's insertion delay is 40 to 70 ps shorter in 2.0 at SS, so every arc
+moves with it. The port budgets count from the mean clock arrival at the
+macro's registers, not from the clock pin, and sign-off's timing check
+holds every port of release 2.0 to them in both modes at both corners.
+The APB ports keep their 4 ns budget, against which their arcs of both
+releases are small.

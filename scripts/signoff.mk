@@ -42,7 +42,7 @@ SIGNOFF_CHECKS_ECO := check-tile-floorplan check-tile-final check-top-floorplan 
                       reset-check-fault tile-shift tile-shift-broken tile-shift-swapped \
                       $(ECO_CHECKS)
 
-.PHONY: signoff-build signoff-build-eco signoff-checks signoff-checks-eco signoff signoff-release
+.PHONY: signoff-build signoff-build-eco signoff-build-compact signoff-checks signoff-checks-eco signoff signoff-release
 
 # Both levels to GDS, with the views that the top and the chip read
 signoff-build:
@@ -52,6 +52,12 @@ signoff-build:
 # The ECO top from the released one, with its views
 signoff-build-eco: signoff-build
 	@$(MAKE) --no-print-directory eco-build
+
+# Both compact levels to GDS, with their views
+signoff-build-compact:
+	@$(MAKE) --no-print-directory compact-source
+	@$(MAKE) --no-print-directory tile_compact-gds $(TILE_COMPACT_ABSTRACT)
+	@$(MAKE) --no-print-directory top_compact-report top_compact-gds compact-views
 
 # Every check runs, and the target fails after the last one if any failed.
 signoff-checks:     CHECK_LIST = $(SIGNOFF_CHECKS)
@@ -66,15 +72,17 @@ signoff-checks signoff-checks-eco:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all $(words $(CHECK_LIST)) passed"
 
-# One whole sign-off run at a time, the tile first, then the ECO top, each
-# recorded in runs/signoff.csv. The released top is held to its committed
-# views alone, since its layout is that of release 1.0.
-SIGNOFF_LEVELS   := jdd_tile jdd_top_eco
+# One whole sign-off run at a time, each tile before its top, each recorded
+# in runs/signoff.csv: release 1.1 (the tile and the ECO top), then the
+# compact derivative of release 2.0. The released top of 1.0 is held to its
+# committed views alone, since its layout is that of release 1.0.
+SIGNOFF_LEVELS   := jdd_tile jdd_top_eco jdd_tile_compact jdd_top_compact
 SIGNOFF_RELEASED := $(BUILD)/signoff/rebuilt_jdd_top
 
-signoff: signoff-build-eco
+signoff: signoff-build-eco signoff-build-compact
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-checks-eco || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "== signoff $$level"; \
 	  $(SIGNOFF_RUN) signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || status=1; \
