@@ -40,18 +40,26 @@ result.
 | `make eco-views-update` | the ECO top's views copied to `eco/views/` |
 | `make signoff-checks` | the project's own checks of release 1.0, listed in `scripts/signoff.mk` |
 | `make signoff-checks-eco` | the same checks with the top's run on the ECO top |
-| `make signoff` | build, own checks, whole recorded runs of the tile and the ECO top, and the released top's committed views |
-| `make signoff-release` | after `make signoff`, one release run each of the tile and the ECO top |
-| `make handoff`, `make handoff-1.0` | the hand-off set of release 1.1 in `build/handoff/`, of release 1.0 in `build/handoff-1.0/` |
-| `make picture`, `make picture-tile` | the layout pictures in `doc/images/` |
+| `make compact-source`, `make compact-design` | the compact RTL (1.1 with `compact/rtl.patch`) in `build/compact/src/`, and the compact levels' descriptions |
+| `make tile_compact-gds`, `make top_compact-gds` | the compact tile and top to GDS in `build/tile_compact/` and `build/top_compact/` |
+| `make compact-views`, `make compact-views-update` | the compact levels' LEF and Liberty in `build/compact/views/`, copied to `compact/views/` |
+| `make compact-checks` | the own checks on the compact tile and top |
+| `make band-count` | the east-west nets across the SRAM row of the placed 1.x and compact tops |
+| `make signoff-build-compact` | both compact levels to GDS with their views |
+| `make signoff` | build, own checks, whole recorded runs of the tile, the ECO top, the compact tile and the compact top, and the released top's committed views |
+| `make signoff-release` | after `make signoff`, one release run of each of those four levels |
+| `make handoff`, `make handoff-1.0`, `make handoff-2.0` | the hand-off set of release 1.1 in `build/handoff/`, of release 1.0 in `build/handoff-1.0/`, of release 2.0 in `build/handoff-2.0/` |
+| `make picture`, `make picture-tile`, `make picture-compact` | the layout pictures in `doc/images/` |
 | `make ci` | the integration test that CI runs |
 
 ## After a layout change
 
 - Run `make views-update` and commit `views/`, since sign-off compares the
-  committed LEF and Liberty with each rebuild.
+  committed LEF and Liberty with each rebuild. For the compact levels run
+  `make compact-views-update` and commit `compact/views/`.
 - Run `make power-sources` if the top's straps moved, and commit
-  `signoff/jdd_top.sources.toml`.
+  `signoff/jdd_top.sources.toml`, or `make compact-power-sources` and
+  `signoff/jdd_top_compact.sources.toml` for the compact top.
 - Redraw the pictures, and record the run in `runs/` with its commit.
 
 ## Sign-off
