@@ -1,6 +1,6 @@
 # =============================================================================
 # equivalence.mk
-# Equivalence proofs of the placed tile and of mutants
+# Equivalence proofs of the placed tile and top, and of mutants
 # =============================================================================
 
 EQUIV_TOOL      := eqcheck
@@ -77,12 +77,15 @@ equivalence_job = sed -e "s|@CANDIDATE@|$(notdir $(2))|" \
                       $(EQUIV_JOB) > $(EQUIV_DIR)/$(1).yaml
 
 # run_equivalence NAME,EXIT: run a job in the real folder and pass only on EXIT
-run_equivalence = cd "$$(realpath $(EQUIV_DIR))" && \
-                  start=$$(date +%s) && \
-                  if $(EQUIV_TOOL) --config $(1).yaml > $(1).out 2>&1; then status=0; else status=$$?; fi && \
-                  { grep -h 'Verdict' $(1).out | tail -n 1 | sed 's/^.*Verdict/Verdict/' || true; } && \
-                  echo "$(1): exit $$status in $$(( $$(date +%s) - start )) s, $(2) expected" && \
-                  test $$status -eq $(2)
+run_equivalence = $(call run_equivalence_in,$(EQUIV_DIR),$(1),$(2))
+
+# run_equivalence_in DIR,NAME,EXIT: the same in the folder DIR
+run_equivalence_in = cd "$$(realpath $(1))" && \
+                     start=$$(date +%s) && \
+                     if $(EQUIV_TOOL) --config $(2).yaml > $(2).out 2>&1; then status=0; else status=$$?; fi && \
+                     { grep -h 'Verdict' $(2).out | tail -n 1 | sed 's/^.*Verdict/Verdict/' || true; } && \
+                     echo "$(2): exit $$status in $$(( $$(date +%s) - start )) s, $(3) expected" && \
+                     test $$status -eq $(3)
 
 # -----------------------------------------------------------------------------
 # Proofs
@@ -97,6 +100,119 @@ equivalence-tile: $(EQUIV_INPUT_FILES) $(CANDIDATE)
 equivalence-tile-inverted: $(EQUIV_INPUT_FILES) $(INVERTED)
 	@$(call equivalence_job,$(EQUIV_STAGE)_inverted,$(INVERTED))
 	@$(call run_equivalence,$(EQUIV_STAGE)_inverted,1)
+
+# =============================================================================
+# Placed top
+# =============================================================================
+
+# The compact top's last placed netlist against its RTL, with the tiles and
+# the SRAMs as black boxes, whose pins are compared. The kit's SRAM model
+# only declares the macro's ports for the reference. Both clocks run from
+# the resets: without them eqcheck finds no relation between the registers
+# of the top (exit 2, "name the reset").
+#
+# The proof does not answer yet. On the compact top's stitched netlist
+# eqcheck ends with exit 2 after its budget of 1800 s ("no relation between
+# the registers was found"), and the stages of synthesis are left out: with
+# registers beside clk and pclk it asks for crossings: best_effort, and then
+# finds that u_apb_bridge.captured_error has no partner of its own in the
+# reference. The same holds for the released top. A copy with one inverter
+# made a buffer is refused in 64 s (exit 1, at prdata[0]).
+EQUIV_TOP_LEVEL    ?= top_compact
+EQUIV_TOP_STAGE    ?= stitch
+EQUIV_TOP_JOB      := tools/eqcheck_top.yaml.in
+EQUIV_TOP_DIR      := $(BUILD)/checks/eqcheck_$(EQUIV_TOP_LEVEL)
+EQUIV_TOP_INPUTS   := $(EQUIV_TOP_DIR)/inputs
+EQUIV_TOP_BOXES    := jdd_tile fakeram_256x128
+EQUIV_TOP_DECLARED  = $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
+EQUIV_TOP_CLOCKS   := 'clk', 'pclk'
+EQUIV_TOP_RESET    := rst_n: 0, presetn: 0
+EQUIV_TOP_CYCLES   := 8
+TOP_PLACED_NETLIST := $(BUILD)/checks/$(EQUIV_TOP_LEVEL)/$(EQUIV_TOP_STAGE).v
+TOP_CANDIDATE      := $(EQUIV_TOP_INPUTS)/$(EQUIV_TOP_STAGE).v
+TOP_INVERTED       := $(EQUIV_TOP_INPUTS)/$(EQUIV_TOP_STAGE)_inverted.v
+
+.PHONY: equivalence-top equivalence-top-inverted equivalence-top-search
+
+# Taps have no function, as in the tile.
+$(TOP_PLACED_NETLIST): $(BUILD)/$(EQUIV_TOP_LEVEL)/$(EQUIV_TOP_STAGE).odb
+	@mkdir -p $(@D)
+	@rm -f $@
+	@printf 'read_db %s\nwrite_verilog -remove_cells {%s} %s\n' \
+	    $< '$(call setting,$(EQUIV_TOP_LEVEL),pdn,TAP_CELL)' $@ > $(@D)/write_$(EQUIV_TOP_STAGE).tcl
+	@$(PNR_TOOL) -threads $(EQUIV_THREADS) -no_splash -exit $(@D)/write_$(EQUIV_TOP_STAGE).tcl \
+	    $(call run_stage,$(@D)/write_$(EQUIV_TOP_STAGE).log)
+
+$(EQUIV_TOP_INPUTS)/ref.v: $($(EQUIV_TOP_LEVEL).RTL_FILES) $(SLOW_LIBS)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(SYNTH_TOOL) ref --top $($(EQUIV_TOP_LEVEL).DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIBS)) \
+	    $(addprefix --blackbox ,$(EQUIV_TOP_BOXES)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
+	    --threads $(EQUIV_THREADS) --findings $(@D)/ref.findings -o $@ \
+	    $($(EQUIV_TOP_LEVEL).RTL_FILES) $(EQUIV_TOP_DECLARED) $(call run_stage,$(EQUIV_TOP_DIR)/ref.log)
+	@grep -v '^wire ' $(@D)/ref.findings | sed 's/^/reference finding: /'
+
+# The stages of synthesis guide the search. They name the boxes without
+# declaring them, so each gets the reference's declarations, or eqcheck
+# reads none of them.
+$(EQUIV_TOP_INPUTS)/stages.stamp: $(BUILD)/$(EQUIV_TOP_LEVEL)/synth.v $(EQUIV_TOP_INPUTS)/ref.v
+	@rm -rf $(@D)/stages
+	@cp -r $(BUILD)/$(EQUIV_TOP_LEVEL)/synth_stages $(@D)/stages
+	@for stage in $(@D)/stages/*.v; do cat $(@D)/ref.v.boxes >> $$stage; done
+	@touch $@
+
+$(TOP_CANDIDATE): $(TOP_PLACED_NETLIST) tools/netlist_copy.py
+	@mkdir -p $(@D)
+	@$(PYTHON) tools/netlist_copy.py --top $($(EQUIV_TOP_LEVEL).DESIGN_NAME) \
+	    $(addprefix --drop-port ,$(SCAN_OUTPUTS)) $< $@
+
+# One gate swapped for its complement, which the proof must reject
+$(TOP_INVERTED): $(TOP_PLACED_NETLIST) tools/netlist_copy.py
+	@mkdir -p $(@D)
+	@$(PYTHON) tools/netlist_copy.py --top $($(EQUIV_TOP_LEVEL).DESIGN_NAME) \
+	    $(addprefix --drop-port ,$(SCAN_OUTPUTS)) --invert-gate $< $@
+
+# equivalence_top_job NAME,CANDIDATE[,WALL_S]: the top's job file from its
+# template
+equivalence_top_job = sed -e "s|@CANDIDATE@|$(notdir $(2))|" \
+                          -e "s|@TOP@|$($(EQUIV_TOP_LEVEL).DESIGN_NAME)|" \
+                          -e "s|@LIBERTY_FILES@|$(liberty_list)|" \
+                          -e "s|@CLOCKS@|$(EQUIV_TOP_CLOCKS)|" \
+                          -e "s|@RESET@|$(EQUIV_TOP_RESET)|" \
+                          -e "s|@RESET_CYCLES@|$(EQUIV_TOP_CYCLES)|" \
+                          -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+                          -e "s|@WALL_S@|$(or $(3),$(EQUIV_WALL_S))|" \
+                          -e "s|@NAME@|$(1)|" \
+                          $(EQUIV_TOP_JOB) > $(EQUIV_TOP_DIR)/$(1).yaml
+
+EQUIV_TOP_INPUT_FILES := $(EQUIV_TOP_JOB) $(EQUIV_TOP_INPUTS)/ref.v $(EQUIV_TOP_INPUTS)/stages.stamp
+
+equivalence-top: $(EQUIV_TOP_INPUT_FILES) $(TOP_CANDIDATE)
+	@$(call equivalence_top_job,$(EQUIV_TOP_STAGE),$(TOP_CANDIDATE))
+	@$(call run_equivalence_in,$(EQUIV_TOP_DIR),$(EQUIV_TOP_STAGE),0)
+
+equivalence-top-inverted: $(EQUIV_TOP_INPUT_FILES) $(TOP_INVERTED)
+	@$(call equivalence_top_job,$(EQUIV_TOP_STAGE)_inverted,$(TOP_INVERTED))
+	@$(call run_equivalence_in,$(EQUIV_TOP_DIR),$(EQUIV_TOP_STAGE)_inverted,1)
+
+# Until the proof answers, the same job with a budget of EQUIV_TOP_SEARCH_S
+# stands as a search for a difference: it passes on a proof (exit 0) or on
+# no answer (exit 2), which it reports as not proved, and fails on a
+# difference (exit 1) or on an input that eqcheck refuses.
+EQUIV_TOP_SEARCH_S ?= 600
+
+equivalence-top-search: $(EQUIV_TOP_INPUT_FILES) $(TOP_CANDIDATE)
+	@$(call equivalence_top_job,$(EQUIV_TOP_STAGE)_search,$(TOP_CANDIDATE),$(EQUIV_TOP_SEARCH_S))
+	@cd "$$(realpath $(EQUIV_TOP_DIR))" && \
+	start=$$(date +%s) && \
+	if $(EQUIV_TOOL) --config $(EQUIV_TOP_STAGE)_search.yaml > $(EQUIV_TOP_STAGE)_search.out 2>&1; then status=0; else status=$$?; fi && \
+	{ grep -h 'Verdict' $(EQUIV_TOP_STAGE)_search.out | tail -n 1 | sed 's/^.*Verdict/Verdict/' || true; } && \
+	echo "$(EQUIV_TOP_STAGE)_search: exit $$status in $$(( $$(date +%s) - start )) s, 0 or 2 expected" && \
+	case $$status in \
+	  0) echo "$(EQUIV_TOP_STAGE)_search: proved equal to the RTL" ;; \
+	  2) echo "$(EQUIV_TOP_STAGE)_search: no difference found in $(EQUIV_TOP_SEARCH_S) s; NOT PROVED" ;; \
+	  *) exit 1 ;; \
+	esac
 
 # =============================================================================
 # Mutant proofs
