@@ -3,17 +3,42 @@
 # Continuous integration targets
 # =============================================================================
 
+# CI holds every configuration's sources and benches, and builds only the
+# current design, the compact derivative, up to its placed and stitched
+# layouts. The released flows, coverage and mutants run in make signoff.
+#
+# The layout stages run first and alone, at their own thread counts. The
+# steps that follow, which find the layouts built, run CI_LANES at a time,
+# each on at most CI_JOBS cores, with the output of each step kept together.
 SIGNOFF          := signoff
-CI_CHECKS        ?= lock,design,bench,coverage,mutants
-CI_ECO_CHECKS    ?= lock,design,bench,mutants
+CI_CHECKS        ?= lock,design,bench
+CI_CONFIGS       := jdd_tile jdd_top jdd_top_eco jdd_tile_compact jdd_top_compact
+CI_LANES         ?= 2
+CI_JOBS          ?= 4
 
-.PHONY: ci ci-model ci-floorplan-cases ci-function-tile ci-function-top
-.PHONY: ci-tile-flow ci-early-tile ci-early-top ci-function-eco ci-liberty-cases ci-drc-marker-cases
+CI_STEPS         := ci-model ci-floorplan-cases ci-liberty-cases ci-drc-marker-cases ci-reset \
+                    ci-compact-top-search ci-compact-tile ci-compact-top \
+                    $(addprefix ci-function-,$(CI_CONFIGS))
 
-ci: ci-model ci-floorplan-cases reset-check reset-check-fault \
-    ci-tile-flow ci-early-tile ci-early-top \
-    ci-function-tile ci-function-top ci-liberty-cases ci-drc-marker-cases ci-function-eco
+.PHONY: ci ci-steps ci-compact-build ci-model ci-floorplan-cases ci-liberty-cases ci-drc-marker-cases ci-reset
+.PHONY: $(addprefix ci-function-,$(CI_CONFIGS)) ci-compact-tile ci-compact-top ci-compact-top-search
+
+ci: ci-compact-build
+	@$(MAKE) --no-print-directory -j $(CI_LANES) --output-sync=target ci-steps
 	@echo "ci: every step passed"
+
+ci-steps: $(CI_STEPS)
+
+# -----------------------------------------------------------------------------
+# Layout of the compact levels
+# -----------------------------------------------------------------------------
+
+# The tile through routing and its views, which the top reads, and the top
+# through global placement and the stitching of its chains, which follows
+# it at once
+ci-compact-build: compact-source
+	@$(MAKE) --no-print-directory $(COMPACT_TILE_DIR)/final.odb $(TILE_COMPACT_ABSTRACT)
+	@$(MAKE) --no-print-directory $(COMPACT_TOP_DIR)/$(COMPACT_CHECK_STAGE).odb
 
 # -----------------------------------------------------------------------------
 # Model and check cases
@@ -30,33 +55,49 @@ ci-liberty-cases:
 ci-drc-marker-cases:
 	$(PYTHON) -m pytest -q $(DRC_MARKER_TESTS)
 
-# -----------------------------------------------------------------------------
-# Bench, coverage, mutants and lock at both levels and on the ECO top
-# -----------------------------------------------------------------------------
-
-ci-function-tile:
-	$(SIGNOFF) run signoff/jdd_tile.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_tile
-
-ci-function-top:
-	$(SIGNOFF) run signoff/jdd_top.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_top
-
-# The ECO top's description names the patched copy of the sources.
-ci-function-eco: eco-source eco-design-check
-	$(SIGNOFF) run signoff/jdd_top_eco.toml --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci_eco
+# The four-state reset check of the released RTL and its fault run, one
+# after the other, since both write the same run folder
+ci-reset:
+	@$(MAKE) --no-print-directory reset-check
+	@$(MAKE) --no-print-directory reset-check-fault
 
 # -----------------------------------------------------------------------------
-# Tile flow through global placement, its equivalence and floorplan check
+# Lock, sources and bench of every configuration
 # -----------------------------------------------------------------------------
 
-ci-tile-flow: check-tile-floorplan equivalence-tile
-	$(PYTHON) -m pytest -q $(FLOORPLAN_TESTS) -k built
+# The ECO and compact descriptions name patched copies of the sources, which
+# are made and held to the released descriptions first.
+ci-function-jdd_top_eco: eco-source eco-design-check
+ci-function-jdd_tile_compact ci-function-jdd_top_compact: compact-source compact-design-check
+
+$(addprefix ci-function-,$(CI_CONFIGS)): ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff/ci_$*
 
 # -----------------------------------------------------------------------------
-# Constraints and taps before routing
+# Compact tile and top
 # -----------------------------------------------------------------------------
 
-ci-early-tile: $(BUILD)/tile/stitch.odb
-	$(SIGNOFF) run signoff/jdd_tile.toml --early $(BUILD)/tile/stitch.def
+# ci_early NAME,LAYOUT: constraints and taps of a configuration on an
+# unrouted layout
+ci_early         = $(SIGNOFF) run signoff/$(1).toml --early $(2) -j $(CI_JOBS) --out $(BUILD)/signoff/ci_early_$(1)
 
-ci-early-top: $(BUILD)/top/synth.v $(TILE_ABSTRACT)
-	$(SIGNOFF) run signoff/jdd_top.toml --early $(BUILD)/top/synth.v
+# The tile's stitched layout is judged early, its stitched and routed
+# layouts are held to the floorplan, and its stitched netlist is proved
+# against the RTL.
+ci-compact-tile: $(COMPACT_TILE_DIR)/final.odb $(TILE_COMPACT_ABSTRACT)
+	$(call ci_early,jdd_tile_compact,$(COMPACT_TILE_DIR)/$(COMPACT_CHECK_STAGE).def)
+	@$(MAKE) --no-print-directory compact-check-tile-floorplan compact-check-tile-final compact-equivalence-tile
+
+# The top's stitched layout is judged early and held to the floorplan,
+# chains included.
+ci-compact-top: $(COMPACT_TOP_DIR)/$(COMPACT_CHECK_STAGE).odb
+	$(call ci_early,jdd_top_compact,$(COMPACT_TOP_DIR)/$(COMPACT_CHECK_STAGE).def)
+	@$(MAKE) --no-print-directory compact-check-top-floorplan
+
+# The top's stitched netlist against the compact RTL, with the tiles and
+# SRAMs as black boxes. The proof does not answer yet (tools/equivalence.mk),
+# so CI runs it as a search for a difference, which passes on no answer and
+# says that it is not proved.
+ci-compact-top-search: $(COMPACT_TOP_DIR)/$(COMPACT_CHECK_STAGE).odb
+	@$(MAKE) --no-print-directory equivalence-top-search \
+	    EQUIV_TOP_LEVEL=top_compact EQUIV_TOP_STAGE=$(COMPACT_CHECK_STAGE)
