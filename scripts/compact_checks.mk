@@ -135,7 +135,9 @@ compact-power-sources-stale:
 # -----------------------------------------------------------------------------
 
 # Each check has failed once on a bad input: the floorplan check on the
-# compact cases of its tests, the others in the cases listed with them.
+# compact cases of its tests, the tile's proof in
+# compact-equivalence-tile-inverted, the others in the cases listed with
+# them.
 COMPACT_TILE_LIST   := compact-check-tile-floorplan compact-check-tile-final compact-equivalence-tile \
                        compact-tile-shift compact-tile-shift-broken compact-tile-shift-swapped
 COMPACT_TOP_LIST    := compact-check-top-floorplan compact-reset-check compact-reset-check-fault \
