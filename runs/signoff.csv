@@ -14,6 +14,21 @@ jdd_tile,setup_slack_ns,0.0134
 jdd_tile,synth_cells,8017
 jdd_tile,timed_endpoints,7658
 jdd_tile,wire_length_um,75000.3
+jdd_tile_compact,bench_cycles_per_quad,20.771
+jdd_tile_compact,bench_power_from_ns,152365
+jdd_tile_compact,bench_power_to_ns,191497
+jdd_tile_compact,cell_area_um2,1588.83
+jdd_tile_compact,core_area_um2,2701.38
+jdd_tile_compact,die_area_um2,2820.36
+jdd_tile_compact,excepted_endpoints,0
+jdd_tile_compact,exceptions,2
+jdd_tile_compact,hold_slack_ns,0.012052
+jdd_tile_compact,period_ns,0.889
+jdd_tile_compact,power_mw,1.1849
+jdd_tile_compact,setup_slack_ns,0.036986
+jdd_tile_compact,synth_cells,8017
+jdd_tile_compact,timed_endpoints,7658
+jdd_tile_compact,wire_length_um,66815.1
 jdd_top,bench_cycles_per_quad,20.771
 jdd_top,bench_power_from_ns,152365
 jdd_top,bench_power_to_ns,191497
@@ -30,6 +45,22 @@ jdd_top,setup_slack_ns,0.014375
 jdd_top,synth_cells,23244
 jdd_top,timed_endpoints,29673
 jdd_top,wire_length_um,1.30815e+06
+jdd_top_compact,bench_cycles_per_quad,20.771
+jdd_top_compact,bench_power_from_ns,152365
+jdd_top_compact,bench_power_to_ns,191497
+jdd_top_compact,cell_area_um2,7525.26
+jdd_top_compact,core_area_um2,83530.5
+jdd_top_compact,die_area_um2,136464
+jdd_top_compact,excepted_endpoints,326
+jdd_top_compact,exceptions,13
+jdd_top_compact,hold_slack_ns,0.009189
+jdd_top_compact,max_delays_ns,0.889
+jdd_top_compact,period_ns,0.889
+jdd_top_compact,power_mw,55.9255
+jdd_top_compact,setup_slack_ns,0.024168
+jdd_top_compact,synth_cells,25505
+jdd_top_compact,timed_endpoints,31209
+jdd_top_compact,wire_length_um,1.15045e+06
 jdd_top_eco,bench_cycles_per_quad,20.771
 jdd_top_eco,bench_power_from_ns,152365
 jdd_top_eco,bench_power_to_ns,191497
