@@ -74,6 +74,8 @@ R-43   top compact   placement       +25.5      0         +18.2      n/a       n
 R-44   top compact   global route    -65.8 GR   -4,637    +10.2 FF   0         n/a    7,232 of 132,503      compact_wires
 R-45   top compact   clock tree      n/a        n/a       n/a        n/a       n/a    n/a                   compact_wires
 R-46   top compact   finished        +25.9      0         +9.8 FF    0         0      72,604 of 132,503     compact_wires
+R-47   tile compact  sign-off        +37.0      0         +12.1 FF   0         0      1,601 of 2,701        compact_signoff
+R-48   top compact   sign-off        +24.2      0         +9.2 FF    0         0      72,604 of 132,503     compact_signoff
 =====  ============  ==============  =========  ========  =========  ========  =====  ====================  ===============
 
 The Area column is taken from two reports. At placement (R-01 to R-03,

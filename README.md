@@ -10,35 +10,118 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 integration notes in [doc/integration.rst](doc/integration.rst).
 
-![Top-level placement](doc/images/jdd_top.png)
+![Compact top placement](doc/images/jdd_top_compact.png)
 
-The picture shows the top's placement of run R-15, drawn by `make picture`
-without routing or supply grid. The two tile rows (north in R0, south
-mirrored) are outlined and labelled. The 14 SRAMs stand in seven pairs
-across the band (bN kM is bank M of activation buffer N, w lo and w hi are
-the weight SRAMs). Each pair's logic-channel cells are green, the
-pass-through repeaters yellow, and the two pass-through register stages
-cyan at the west and east pins. The quad packer and RGB streamer are
-magenta, and the shuffle, reduction and requantizer red.
-
-![Tile placement](doc/images/jdd_tile.png)
-
-The tile's placement of run R-12 (the same layout as R-16), drawn by `make picture-tile`. Weight-piece
-registers are green, the window yellow, compressor stages cyan, slot and
-partial sum magenta, and clock gates and tree red. Every pin lies on the
-south edge on M5.
+The picture shows the placement of the compact top of release 2.0 (run
+R-44, the layout of R-46), drawn by `make picture-compact`. The two tile
+rows (north in R0,
+south mirrored) face the band, whose SRAM row has a wide channel at its
+middle for the shuffle, reduction, requantizer and registers (bN kM is bank
+M of activation buffer N, w lo and w hi the weight SRAMs). Cells in the
+SRAM channels are green (the middle channel's too), the pass-through
+repeaters yellow and its stages cyan, the packer and streamer magenta, and
+the shuffle, reduction and requantizer outside the channels red. The
+released top and the tiles are drawn in `doc/images/`.
 
 ## Status
 
-Release 1.1 is the current release. It is a functional ECO on the routed
-top of release 1.0 that keeps every quad transferred at the port when the
-run enable is cleared: `quad_ready` now falls on the `clk` edge that takes
-the clearing write, the quad transferred on that edge is written, and a
-tile whose last quad was transferred is kept. In 1.0 such a quad, even a
-tile's last, could be discarded with the partial tile. The tile is the
-same as in 1.0. The figures below come from the layouts of commit 67a573b
-and from runs R-20 to R-36 of [runs/runs.rst](runs/runs.rst); R-33 to R-35
-ran at commit 29c73ad and R-36 at 2ae1818, whose layouts are the same.
+Release 2.0 is the current release. It is the compact derivative: the
+engine of release 1.1, cycle for cycle, in a die a quarter smaller
+(735.696 x 185.49 um, 136,464 um2 against 183,370 um2), for an integrator
+whose area budget release 1.x does not meet. Release 1.x spent its area on
+wires: its band was sized by the 2,920 east-west nets at the busiest cut
+through the SRAM row, most of them SRAM words running to far selections.
+Release 2.0 chooses each bank's words beside its SRAMs in a module that
+synthesis keeps whole (`bank_select`), keeps one copy of the result word
+register beside each bank, and widens the middle channel of the SRAM row
+for the central logic, which brings the busiest cut to 2,080 nets
+([runs/compact_wires.rst](runs/compact_wires.rst)). The RTL change is a
+patch on the 1.1 RTL (`compact/rtl.patch`) that make applies to a copy, so
+the 1.x RTL, flow settings and configurations stay as they are. The
+derivation is in the specification's section on the compact derivative.
+The figures below come from the layouts of commit 26c075d and from runs
+R-37 to R-48 of [runs/runs.rst](runs/runs.rst).
+
+Release 1.1 against release 2.0, each from its sign-off runs (1.1: R-21,
+R-31, R-33; 2.0: R-47, R-48) and own checks:
+
+| Figure | Release 1.1 | Release 2.0 |
+|---|---|---|
+| Die | 853.2 x 214.92 um, 183,370 um2, 3.97:1 | 735.696 x 185.49 um, 136,464 um2, 3.97:1 |
+| Band between the tile rows | 153.36 um | 114.21 um |
+| Tile | 98.928 x 28.62 um (2,831.3 um2) | 84.24 x 33.48 um (2,820.4 um2) |
+| Nets at the busiest cut, placed | 2,920 | 2,080 |
+| Setup slack at SS, tile and top | +13.4 ps, +28.5 ps | +37.0 ps, +24.2 ps |
+| Hold slack at FF, tile and top | +11.4 ps, +9.7 ps | +12.1 ps, +9.2 ps |
+| Flat timing, setup SS / hold FF | +23.3 ps / +9.9 ps | +26.2 ps / +9.8 ps |
+| Power, workload at TT (SRAMs estimated) | 56.69 mW | 55.93 mW |
+| Cells in synthesis, top | 23,375 | 25,505 |
+| SLVT share, tile and top | 15.2%, 23.7% | 16.1%, 23.6% |
+| Static IR at the top, VDD / VSS | 0.77% / 0.64% | 0.90% / 1.25% |
+| Wire length, top | 1,307,730 um | 1,150,400 um |
+
+Verdicts of release 2.0:
+
+| Level | Run | Verdict |
+|---|---|---|
+| `jdd_tile_compact` | R-47, whole run | SIGNOFF PASS, 28 checks |
+| `jdd_top_compact` | R-48, whole run | SIGNOFF PASS, 30 checks |
+| Own checks on both compact levels | `make compact-checks`, 18 checks | all pass |
+| Release 1.x after this work's flow changes | `--only rebuilt` of 1.0's tile and top, `--only frozen,rebuilt` of the ECO top | PASS, and equal MD5 sums of the 1.x DEF and netlists |
+
+Closed in release 2.0:
+
+- The wire count by cut and class on the placed 1.x and compact tops
+  (`make band-count`, R-37 and R-44), and the derivation of the outline
+  from it in the specification.
+- The compact tile in 84.24 x 33.48 um, 59.3% utilized when routed, and
+  the compact top in 735.696 x 185.49 um (136,464 um2, under the goal of
+  137,500 um2), both signed off in whole runs (R-47, R-48). The compact
+  top's global route has no overflow and its detailed route no violation.
+- The locked testbench passes on the compact RTL and its netlists with
+  exactly two tile periods of 10,635 cycles (20.771 cycles per quad), so
+  no cycle at a port changed.
+- Every own check on the compact levels passes: floorplan and scan targets
+  of both levels, the tile's equivalence proof, scan shift and order on the
+  tile and on all 17 chains of the top, the four-state reset check, flat
+  timing in both modes at both corners with all three path groups
+  positive, skew 35.0 ps (84.9 ps with the SRAM clock pins), and SLVT
+  share (R-48 layout, `make compact-checks`).
+- Release 1.1 is untouched: the changed flow files rebuild the 1.x tile,
+  1.0 top and ECO with equal MD5 sums of their DEF and netlists, and the
+  1.0 and 1.1 configurations' rebuilt and frozen checks pass.
+- `make handoff-2.0` gathers the hand-off set of release 2.0, and the
+  integration notes give what changes for the chip from 1.1.
+
+Open in release 2.0:
+
+- The busiest cut carries 2,080 nets, not the 1,600 that the derivation
+  assumed. The outline drawn for 1,600 routes them (no overflow, M6 over
+  the SRAMs at most 58.7% used), so the estimate's route fill of 0.7 was
+  conservative; the count itself missed its aim.
+- The equivalence proof of the compact top's placed netlist against its
+  RTL gives no answer after 1,800 s, as does the same job on the 1.x top.
+  CI runs it as a 600 s search for a difference (NOT PROVED when none is
+  found). Sign-off's own equivalence check passes on the routed netlist.
+- The SRAMs of the compact top are clocked up to 61.4 ps ahead of the
+  registers' mean, against 15 ps in 1.x, for the streamer's long read of
+  the westmost bank.
+- The release runs of the compact levels and a clean-clone run of the
+  whole `make signoff` with both releases are not recorded yet.
+- Mutant 99 survives on the compact RTL as on 1.1. The compact patch leaves
+  the register file as it is, so 1.1's induction proof of unobservability
+  covers it. Timing, power and IR rest on the typical-only
+  SRAM model and are estimates. The top's DRC check leaves 109,071
+  markers in 14 unjudged rules (R-48), not compared with 1.1's.
+
+### Release 1.1
+
+Release 1.1 stays buildable and signed off. It is a functional ECO on the
+routed top of release 1.0 that keeps every quad transferred at the port
+when the run enable is cleared: `quad_ready` falls on the `clk` edge that
+takes the clearing write, and the quad transferred on that edge is
+written. Its tile is that of 1.0. Its figures come from the layouts of
+commit 67a573b and from runs R-20 to R-36.
 
 Verdicts of release 1.1:
 
@@ -141,6 +224,30 @@ Open:
 
 ## Targets
 
+The targets of release 2.0 were measured on the compact tile's whole run
+R-47, the compact top's whole run R-48 and `make compact-checks` on the
+layouts of R-46.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, OCV | 889 ps | tile +37.0 ps, top +24.2 ps setup slack | R-47, R-48 |
+| Hold at FF | 0 ps | tile +12.1 ps, top +9.2 ps | R-47, R-48 |
+| Flat timing across both levels | positive | setup +26.2 ps (SS), hold +9.8 ps (FF) | `make compact-checks` |
+| Throughput | at most 22 cycles per quad, exactly 2 tile periods of 10,635 cycles | 20.771 | workload run, R-48 |
+| Skew in the core domain, flat | 100 ps | 35.0 ps (SS), 23.3 ps (FF) over 35,957 flip-flops; 84.9 ps with the SRAMs | `make compact-checks` |
+| Path group shuffle to tile | positive | +110.9 ps setup (SS), +55.4 ps hold (FF) | `make compact-checks` |
+| Path group tile to reduction | positive | +115.1 ps setup (SS), +40.4 ps hold (FF) | `make compact-checks` |
+| Path group pass-through | positive | +26.2 ps setup (SS), +34.5 ps hold (FF) | `make compact-checks` |
+| SLVT share | 28% of cells | tile 16.1%, top 23.6% | `make compact-checks` |
+| Tile utilization | 57 to 62% | 59.3% routed | `make compact-checks` |
+| Channels between tiles | at most 10 um | 8.208 um | `make compact-checks` |
+| Outline | about 4:1, at most 137,500 um2 | 735.696 x 185.49 um, 3.97:1, 136,464 um2 | R-48 goals |
+| Tile outline | at most 2,831.4 um2 | 84.24 x 33.48 um, 2,820.4 um2 | R-47 goals |
+| Static IR, top share | 2% | 0.90% VDD, 1.25% VSS | R-48 |
+| Power, workload at TT | none | 55.9 mW, SRAMs estimated | R-48 |
+| Cells, tile | estimate 25,000 | 8,017 | R-47 |
+| Cells, top | estimate 20,000 | 25,505 | R-48 |
+
 The targets of release 1.1 were measured on the tile's whole run R-21, the
 1.1 top's whole run R-31 and the own checks on the 1.1 top (R-30).
 
@@ -169,13 +276,22 @@ The targets of release 1.1 were measured on the tile's whole run R-21, the
 ## Test
 
 `bash .ci/run` installs what the tests use and runs `make ci`, which is the
-test command. It runs the model's tests, the floorplan check cases, the
-four-state reset check and its fault case, the tile flow through scan
-stitching with its floorplan check and equivalence proof, the routed tile
-whose views the top's early run reads, `signoff run --early` at both levels, and `signoff run --only lock,design,bench,coverage,mutants`
-at both levels. For release 1.1 it also runs the Liberty comparison's
-cases and `signoff run --only lock,design,bench,mutants` on the 1.1 top,
-whose sources it patches first.
+test command. It runs the model's tests, the floorplan, Liberty and
+DRC-marker check cases, the four-state reset check and its fault case, and
+`signoff run --only lock,design,bench` for each of the five configurations
+(`jdd_tile`, `jdd_top`, `jdd_top_eco`, `jdd_tile_compact`,
+`jdd_top_compact`), whose ECO and compact sources it patches and holds to
+the released descriptions first. It builds only the current design, the
+compact derivative: the compact tile through routing and its views, which
+the top reads, and the compact top through global placement and chain
+stitching. On these it runs `signoff run --early` on both stitched layouts,
+the floorplan check of the stitched tile and top and of the routed tile,
+and the proof that the tile's stitched netlist equals its RTL. The compact
+top's equivalence job gives no answer, so CI runs it for 600 s as a search
+for a difference, which fails on any difference found and otherwise prints
+NOT PROVED. From a clean clone with an empty build folder `make ci` took
+19 min 16 s at commit d043678. The 1.x flows, coverage and mutants are no
+longer in CI; `make signoff` runs them.
 
 The project needs these tools on the machine:
 
@@ -194,13 +310,22 @@ The project needs these tools on the machine:
 `make tile` builds the tile to GDS, `make tile-abstract` writes its views
 for the top, `make top-gds` builds the top and `make top-views` writes its
 LEF and Liberty. `make views` rebuilds the committed views in `views/`.
-`make signoff` does all of that and then runs the own checks and one whole,
-recorded sign-off run a level; `make signoff-release` follows it with the
-release runs. `make handoff` collects the hand-off set in `build/handoff/`.
+`make signoff` does all of that for both releases and then runs the own
+checks and one whole, recorded sign-off run a level (tile, 1.1 top, compact
+tile, compact top); `make signoff-release` follows it with the release
+runs. `make handoff` collects the hand-off set of 1.1 in `build/handoff/`
+and `make handoff-2.0` that of 2.0 in `build/handoff-2.0/`.
 Each stage saves its database under `build/<level>/` and is redone when its
 inputs' content changes. [DEVELOPERS.md](DEVELOPERS.md) says how to set up
 the build folder and what follows a layout change. `make ci` is the
 integration test.
+
+Release 2.0 builds the levels `tile_compact` and `top_compact` with the
+same stages from their own settings (`flow/tile_compact.mk`,
+`flow/top_compact.mk`): `make compact-source` patches a copy of the 1.1
+RTL, `make tile_compact-gds` and `make top_compact-gds` build both levels,
+`make compact-views-update` refreshes `compact/views/`, `make
+compact-checks` runs the own checks and `make band-count` the wire count.
 
 Release 1.1 adds the ECO stages of the following table, which start from
 the released routed top and leave its build as it is.
@@ -232,3 +357,4 @@ the released routed top and leave its build as it is.
 | `runs/` | Run table and run records |
 | `views/` | Committed LEF and Liberty views of 1.0, generated by `make views` |
 | `eco/` | Release 1.1: RTL and bench patches, changed registers, committed views |
+| `compact/` | Release 2.0: the RTL patch and the committed views of the compact levels |
