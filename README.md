@@ -14,10 +14,10 @@ integration notes in [doc/integration.rst](doc/integration.rst).
 
 The picture shows the placement of the compact top of release 2.0 (run
 R-44, the layout of R-46), drawn by `make picture-compact`. The two tile
-rows (north in R0,
-south mirrored) face the band, whose SRAM row has a wide channel at its
-middle for the shuffle, reduction, requantizer and registers (bN kM is bank
-M of activation buffer N, w lo and w hi the weight SRAMs). Cells in the
+rows (north in R0, south mirrored) face the band, whose SRAM row has a
+wide channel at its middle for the shuffle, reduction, requantizer and
+registers (bN kM is bank M of activation buffer N, w lo and w hi the weight
+SRAMs). Cells in the
 SRAM channels are green (the middle channel's too), the pass-through
 repeaters yellow and its stages cyan, the packer and streamer magenta, and
 the shuffle, reduction and requantizer outside the channels red. The
