@@ -132,7 +132,7 @@ TOP_PLACED_NETLIST := $(BUILD)/checks/$(EQUIV_TOP_LEVEL)/$(EQUIV_TOP_STAGE).v
 TOP_CANDIDATE      := $(EQUIV_TOP_INPUTS)/$(EQUIV_TOP_STAGE).v
 TOP_INVERTED       := $(EQUIV_TOP_INPUTS)/$(EQUIV_TOP_STAGE)_inverted.v
 
-.PHONY: equivalence-top equivalence-top-inverted equivalence-top-search
+.PHONY: equivalence-top equivalence-top-inverted
 
 # Taps have no function, as in the tile.
 $(TOP_PLACED_NETLIST): $(BUILD)/$(EQUIV_TOP_LEVEL)/$(EQUIV_TOP_STAGE).odb
@@ -194,25 +194,6 @@ equivalence-top: $(EQUIV_TOP_INPUT_FILES) $(TOP_CANDIDATE)
 equivalence-top-inverted: $(EQUIV_TOP_INPUT_FILES) $(TOP_INVERTED)
 	@$(call equivalence_top_job,$(EQUIV_TOP_STAGE)_inverted,$(TOP_INVERTED))
 	@$(call run_equivalence_in,$(EQUIV_TOP_DIR),$(EQUIV_TOP_STAGE)_inverted,1)
-
-# Until the proof answers, the same job with a budget of EQUIV_TOP_SEARCH_S
-# stands as a search for a difference: it passes on a proof (exit 0) or on
-# no answer (exit 2), which it reports as not proved, and fails on a
-# difference (exit 1) or on an input that eqcheck refuses.
-EQUIV_TOP_SEARCH_S ?= 600
-
-equivalence-top-search: $(EQUIV_TOP_INPUT_FILES) $(TOP_CANDIDATE)
-	@$(call equivalence_top_job,$(EQUIV_TOP_STAGE)_search,$(TOP_CANDIDATE),$(EQUIV_TOP_SEARCH_S))
-	@cd "$$(realpath $(EQUIV_TOP_DIR))" && \
-	start=$$(date +%s) && \
-	if $(EQUIV_TOOL) --config $(EQUIV_TOP_STAGE)_search.yaml > $(EQUIV_TOP_STAGE)_search.out 2>&1; then status=0; else status=$$?; fi && \
-	{ grep -h 'Verdict' $(EQUIV_TOP_STAGE)_search.out | tail -n 1 | sed 's/^.*Verdict/Verdict/' || true; } && \
-	echo "$(EQUIV_TOP_STAGE)_search: exit $$status in $$(( $$(date +%s) - start )) s, 0 or 2 expected" && \
-	case $$status in \
-	  0) echo "$(EQUIV_TOP_STAGE)_search: proved equal to the RTL" ;; \
-	  2) echo "$(EQUIV_TOP_STAGE)_search: no difference found in $(EQUIV_TOP_SEARCH_S) s; NOT PROVED" ;; \
-	  *) exit 1 ;; \
-	esac
 
 # =============================================================================
 # Mutant proofs
