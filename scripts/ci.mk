@@ -17,11 +17,11 @@ CI_LANES         ?= 2
 CI_JOBS          ?= 4
 
 CI_STEPS         := ci-model ci-floorplan-cases ci-liberty-cases ci-drc-marker-cases ci-reset \
-                    ci-compact-top-search ci-compact-tile ci-compact-top \
+                    ci-compact-tile ci-compact-top \
                     $(addprefix ci-function-,$(CI_CONFIGS))
 
 .PHONY: ci ci-steps ci-compact-build ci-model ci-floorplan-cases ci-liberty-cases ci-drc-marker-cases ci-reset
-.PHONY: $(addprefix ci-function-,$(CI_CONFIGS)) ci-compact-tile ci-compact-top ci-compact-top-search
+.PHONY: $(addprefix ci-function-,$(CI_CONFIGS)) ci-compact-tile ci-compact-top
 
 ci: ci-compact-build
 	@$(MAKE) --no-print-directory -j $(CI_LANES) --output-sync=target ci-steps
@@ -94,10 +94,6 @@ ci-compact-top: $(COMPACT_TOP_DIR)/$(COMPACT_CHECK_STAGE).odb
 	$(call ci_early,jdd_top_compact,$(COMPACT_TOP_DIR)/$(COMPACT_CHECK_STAGE).def)
 	@$(MAKE) --no-print-directory compact-check-top-floorplan
 
-# The top's stitched netlist against the compact RTL, with the tiles and
-# SRAMs as black boxes. The proof does not answer yet (tools/equivalence.mk),
-# so CI runs it as a search for a difference, which passes on no answer and
-# says that it is not proved.
-ci-compact-top-search: $(COMPACT_TOP_DIR)/$(COMPACT_CHECK_STAGE).odb
-	@$(MAKE) --no-print-directory equivalence-top-search \
-	    EQUIV_TOP_LEVEL=top_compact EQUIV_TOP_STAGE=$(COMPACT_CHECK_STAGE)
+# The proof of the top's stitched netlist against the compact RTL
+# (make equivalence-top EQUIV_TOP_LEVEL=top_compact) gives no answer, which
+# counts as a failure, so it stays out of CI and open in signoff/pending.
