@@ -93,8 +93,8 @@ SLVT share                             tile 16.1%, top 23.6% (at most 28%)
 Feed points                            365 VDD, 292 VSS, matching the layout
 =====================================  ==========================================
 
-The equivalence proof of the compact top's placed netlist gives no answer
-after 1,800 s, and neither does the same job on the 1.x top. CI runs it as
-a search for a difference for 600 s, which finds none and says NOT PROVED;
-the proof stays open. Sign-off's own equivalence check passed on the routed
-netlist in R-48.
+The equivalence proof of the compact top's stitched netlist gives no
+answer after 1,800 s, and neither does the same job on the 1.x top, so it
+fails; its copy with one gate inverted is refused in 64 s. The proof stays
+open in ``signoff/pending`` and out of CI. Sign-off's own equivalence check
+passed on the routed netlist in R-48.

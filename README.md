@@ -99,10 +99,11 @@ Open in release 2.0:
   assumed. The outline drawn for 1,600 routes them (no overflow, M6 over
   the SRAMs at most 58.7% used), so the estimate's route fill of 0.7 was
   conservative; the count itself missed its aim.
-- The equivalence proof of the compact top's placed netlist against its
-  RTL gives no answer after 1,800 s, as does the same job on the 1.x top.
-  CI runs it as a 600 s search for a difference (NOT PROVED when none is
-  found). Sign-off's own equivalence check passes on the routed netlist.
+- The equivalence proof of the compact top's stitched netlist against its
+  RTL (`make equivalence-top`) gives no answer after 1,800 s, as does the
+  same job on the 1.x top, so it fails. It stands in `signoff/pending` and
+  out of CI, which the requirements ask to run it. Sign-off's own
+  equivalence check passes on the routed netlist (R-48).
 - The SRAMs of the compact top are clocked up to 61.4 ps ahead of the
   registers' mean, against 15 ps in 1.x, for the streamer's long read of
   the westmost bank.
@@ -286,11 +287,11 @@ compact derivative: the compact tile through routing and its views, which
 the top reads, and the compact top through global placement and chain
 stitching. On these it runs `signoff run --early` on both stitched layouts,
 the floorplan check of the stitched tile and top and of the routed tile,
-and the proof that the tile's stitched netlist equals its RTL. The compact
-top's equivalence job gives no answer, so CI runs it for 600 s as a search
-for a difference, which fails on any difference found and otherwise prints
-NOT PROVED. From a clean clone with an empty build folder `make ci` took
-19 min 16 s at commit d043678. The 1.x flows, coverage and mutants are no
+and the proof that the tile's stitched netlist equals its RTL. The proof of
+the compact top's stitched netlist gives no answer and is left out (see
+Open). From a clean clone with an empty build folder `make ci` took
+19 min 16 s at commit d043678, which still ran that proof as a 600 s
+search. The 1.x flows, coverage and mutants are no
 longer in CI; `make signoff` runs them.
 
 The project needs these tools on the machine:
