@@ -62,6 +62,16 @@ VDD straps, against five and six, over a band of the same load. The DRC
 check ran on 282 of the die's 1,406 windows, as for 1.x, and its unjudged
 markers were not compared with 1.1's.
 
+Release runs
+============
+
+The release run of the compact tile (R-49, ``--release``) followed on the
+same layout and passed with the figures of R-47.
+
+.. code-block:: text
+
+   SIGNOFF PASS jdd_tile_compact: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
 Own checks
 ==========
 

@@ -162,5 +162,11 @@ the tile, the 1.0 top and the ECO are the same before and after.
    608a485224da781f942bf0335585f6c2  build/top/final.v
    10169132356fe17808c91d94067549d7  build/eco/final.v
 
+After the rebuild, sign-off's partial runs held 1.x to its committed
+views and frozen layout: ``signoff/jdd_top.toml --only rebuilt`` and
+``signoff/jdd_tile.toml --only rebuilt`` passed (3 of 3 and 1 of 1 items),
+and ``signoff/jdd_top_eco.toml --only frozen,rebuilt`` passed both checks
+(the frozen check 7 of 7 items, with its 5 listed changes).
+
 Unchecked here: the routed count of release 1.x, whose routed DEF was not
 read for wires, and any SRAM order other than that of release 1.x.
