@@ -65,6 +65,7 @@ Verdicts of release 2.0:
 | Level | Run | Verdict |
 |---|---|---|
 | `jdd_tile_compact` | R-47, whole run | SIGNOFF PASS, 28 checks |
+| `jdd_tile_compact` | R-49, release run | SIGNOFF PASS, 29 checks |
 | `jdd_top_compact` | R-48, whole run | SIGNOFF PASS, 30 checks |
 | Own checks on both compact levels | `make compact-checks`, 18 checks | all pass |
 | Release 1.x after this work's flow changes | `--only rebuilt` of 1.0's tile and top, `--only frozen,rebuilt` of the ECO top | PASS, and equal MD5 sums of the 1.x DEF and netlists |
