@@ -290,9 +290,8 @@ stitching. On these it runs `signoff run --early` on both stitched layouts,
 the floorplan check of the stitched tile and top and of the routed tile,
 and the proof that the tile's stitched netlist equals its RTL. The proof of
 the compact top's stitched netlist gives no answer and is left out (see
-Open). From a clean clone with an empty build folder `make ci` took
-19 min 16 s at commit d043678, which still ran that proof as a 600 s
-search. The 1.x flows, coverage and mutants are no
+Open). From a clean clone with an empty build folder, `bash .ci/run` took
+13 min 54 s at commit 3b8efb0 and ended with every step passing. The 1.x flows, coverage and mutants are no
 longer in CI; `make signoff` runs them.
 
 The project needs these tools on the machine:
