@@ -44,7 +44,7 @@ Run    Change                                      Busiest  Read     Write   Pla
                                                    cut      data     data    WNS (ps)
 =====  ==========================================  =======  =======  ======  =======
 R-37   release 1.x, band for 2,600                 2,920    1,310    527     n/a
-R-39   RTL patch: streamer chooses per bank first,  2,666    1,086    405     -20.9
+R-39   RTL patch: streamer picks by bank first,     2,666    1,086    405     -20.9
        result register copied per bank
 R-40   bank gates held in placement regions        3,901    1,736    894     -996.5
 R-41   band for 2,666, bank gates anchored in      2,824    1,212    343     +42.4
@@ -54,8 +54,8 @@ R-43   bank selects in a module kept whole         2,426    804      411     +25
 R-44   weight pair's channel 86.4 um               2,080    706      413     +28.6
 =====  ==========================================  =======  =======  ======  =======
 
-R-39 halved the write words at the busiest cut but left the read data
-high. The streamer's and the shuffle's choices were still merged by
+R-39 cut the write data at the busiest cut by a quarter but left the read
+data high. The streamer's and the shuffle's choices were still merged by
 synthesis with their later choices of bank and row, so raw SRAM bits kept
 running to the middle and east of the band.
 
