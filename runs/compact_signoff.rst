@@ -65,12 +65,16 @@ markers were not compared with 1.1's.
 Release runs
 ============
 
-The release run of the compact tile (R-49, ``--release``) followed on the
-same layout and passed with the figures of R-47.
+The release runs (``--release``) followed on the same layouts, the tile's
+R-49 first and then the top's R-50, which read the tile's release report.
+Both passed with the figures of their whole runs, and the top's record
+check compared all 18 figures with R-48.
 
 .. code-block:: text
 
    SIGNOFF PASS jdd_tile_compact: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS jdd_top_compact: 31 passed; not applicable: frozen, antenna, faults
 
 Own checks
 ==========

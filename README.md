@@ -40,7 +40,7 @@ patch on the 1.1 RTL (`compact/rtl.patch`) that make applies to a copy, so
 the 1.x RTL, flow settings and configurations stay as they are. The
 derivation is in the specification's section on the compact derivative.
 The figures below come from the layouts of commit 26c075d and from runs
-R-37 to R-48 of [runs/runs.rst](runs/runs.rst).
+R-37 to R-50 of [runs/runs.rst](runs/runs.rst).
 
 Release 1.1 against release 2.0, each from its sign-off runs (1.1: R-21,
 R-31, R-33; 2.0: R-47, R-48) and own checks:
@@ -67,6 +67,7 @@ Verdicts of release 2.0:
 | `jdd_tile_compact` | R-47, whole run | SIGNOFF PASS, 28 checks |
 | `jdd_tile_compact` | R-49, release run | SIGNOFF PASS, 29 checks |
 | `jdd_top_compact` | R-48, whole run | SIGNOFF PASS, 30 checks |
+| `jdd_top_compact` | R-50, release run | SIGNOFF PASS, 31 checks |
 | Own checks on both compact levels | `make compact-checks`, 18 checks | all pass |
 | Release 1.x after this work's flow changes | `--only rebuilt` of 1.0's tile and top, `--only frozen,rebuilt` of the ECO top | PASS, and equal MD5 sums of the 1.x DEF and netlists |
 
@@ -77,7 +78,8 @@ Closed in release 2.0:
   from it in the specification.
 - The compact tile in 84.24 x 33.48 um, 59.3% utilized when routed, and
   the compact top in 735.696 x 185.49 um (136,464 um2, under the goal of
-  137,500 um2), both signed off in whole runs (R-47, R-48). The compact
+  137,500 um2), both signed off in whole runs (R-47, R-48) and release runs (R-49,
+  R-50). The compact
   top's global route has no overflow and its detailed route no violation.
 - The locked testbench passes on the compact RTL and its netlists with
   exactly two tile periods of 10,635 cycles (20.771 cycles per quad), so
@@ -108,8 +110,10 @@ Open in release 2.0:
 - The SRAMs of the compact top are clocked up to 61.4 ps ahead of the
   registers' mean, against 15 ps in 1.x, for the streamer's long read of
   the westmost bank.
-- The release runs of the compact levels and a clean-clone run of the
-  whole `make signoff` with both releases are not recorded yet.
+- `make signoff` with both releases has not been run from a clean clone.
+  The compact levels' whole and release runs (R-47 to R-50) ran on the
+  working build, and the 1.x layouts were shown unchanged by MD5 sums and
+  partial runs, not rebuilt from an empty folder.
 - Mutant 99 survives on the compact RTL as on 1.1. The compact patch leaves
   the register file as it is, so 1.1's induction proof of unobservability
   covers it. Timing, power and IR rest on the typical-only
