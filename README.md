@@ -78,9 +78,9 @@ Closed in release 2.0:
   from it in the specification.
 - The compact tile in 84.24 x 33.48 um, 59.3% utilized when routed, and
   the compact top in 735.696 x 185.49 um (136,464 um2, under the goal of
-  137,500 um2), both signed off in whole runs (R-47, R-48) and release runs (R-49,
-  R-50). The compact
-  top's global route has no overflow and its detailed route no violation.
+  137,500 um2), both signed off in whole runs (R-47, R-48) and release
+  runs (R-49, R-50). The compact top's global route has no overflow and
+  its detailed route no violation.
 - The locked testbench passes on the compact RTL and its netlists with
   exactly two tile periods of 10,635 cycles (20.771 cycles per quad), so
   no cycle at a port changed.
