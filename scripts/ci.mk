@@ -89,11 +89,8 @@ ci-compact-tile: $(COMPACT_TILE_DIR)/final.odb $(TILE_COMPACT_ABSTRACT)
 	@$(MAKE) --no-print-directory compact-check-tile-floorplan compact-check-tile-final compact-equivalence-tile
 
 # The top's stitched layout is judged early and held to the floorplan,
-# chains included.
+# chains included, and its stitched netlist is proved against the compact
+# RTL, with a copy holding one inverted gate that the proof must refuse.
 ci-compact-top: $(COMPACT_TOP_DIR)/$(COMPACT_CHECK_STAGE).odb
 	$(call ci_early,jdd_top_compact,$(COMPACT_TOP_DIR)/$(COMPACT_CHECK_STAGE).def)
-	@$(MAKE) --no-print-directory compact-check-top-floorplan
-
-# The proof of the top's stitched netlist against the compact RTL
-# (make equivalence-top EQUIV_TOP_LEVEL=top_compact) gives no answer, which
-# counts as a failure, so it stays out of CI and open in signoff/pending.
+	@$(MAKE) --no-print-directory compact-check-top-floorplan compact-equivalence-top compact-equivalence-top-inverted

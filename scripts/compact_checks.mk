@@ -71,6 +71,19 @@ $(addprefix compact-,$(COMPACT_TILE_CHECKS)): compact-%:
 	@$(MAKE) --no-print-directory $* $(COMPACT_TILE_VARS)
 
 # -----------------------------------------------------------------------------
+# Top: equivalence
+# -----------------------------------------------------------------------------
+
+# The stitched top against the compact RTL, tiles and SRAMs compared at
+# their pins
+COMPACT_TOP_PROOFS  := equivalence-top equivalence-top-inverted
+
+.PHONY: $(addprefix compact-,$(COMPACT_TOP_PROOFS))
+
+$(addprefix compact-,$(COMPACT_TOP_PROOFS)): compact-%: $(COMPACT_PATCHED)
+	@$(MAKE) --no-print-directory $* EQUIV_TOP_LEVEL=top_compact
+
+# -----------------------------------------------------------------------------
 # Top: reset, scan shift and order, flat timing, targets, feed points
 # -----------------------------------------------------------------------------
 
@@ -136,11 +149,12 @@ compact-power-sources-stale:
 
 # Each check has failed once on a bad input: the floorplan check on the
 # compact cases of its tests, the tile's proof in
-# compact-equivalence-tile-inverted, the others in the cases listed with
+# compact-equivalence-tile-inverted, the top's in
+# compact-equivalence-top-inverted, the others in the cases listed with
 # them.
 COMPACT_TILE_LIST   := compact-check-tile-floorplan compact-check-tile-final compact-equivalence-tile \
                        compact-tile-shift compact-tile-shift-broken compact-tile-shift-swapped
-COMPACT_TOP_LIST    := compact-check-top-floorplan compact-reset-check compact-reset-check-fault \
+COMPACT_TOP_LIST    := compact-check-top-floorplan compact-equivalence-top compact-reset-check compact-reset-check-fault \
                        compact-top-shift compact-top-shift-broken compact-top-shift-swapped compact-top-shift-moved \
                        compact-timing-flat compact-timing-targets compact-timing-cases \
                        compact-power-sources-check compact-power-sources-stale
