@@ -707,6 +707,7 @@ include scripts/ci.mk
 include tools/timing.mk
 include scripts/signoff.mk
 include scripts/scan.mk
+include scripts/power_breakdown.mk
 
 # -----------------------------------------------------------------------------
 # Layout picture

@@ -78,6 +78,8 @@ R-47   tile compact  sign-off        +37.0      0         +12.1 FF   0         0
 R-48   top compact   sign-off        +24.2      0         +9.2 FF    0         0      72,604 of 132,503     compact_signoff
 R-49   tile compact  release         +37.0      0         +12.1 FF   0         0      1,601 of 2,701        compact_signoff
 R-50   top compact   release         +24.2      0         +9.2 FF    0         0      72,604 of 132,503     compact_signoff
+R-56   top compact   flat power      n/a        n/a       n/a        n/a       n/a    n/a                   compact_power
+R-57   top compact   DRC markers     n/a        n/a       n/a        n/a       n/a    n/a                   compact_drc_markers
 =====  ============  ==============  =========  ========  =========  ========  =====  ====================  ===============
 
 The Area column is taken from two reports. At placement (R-01 to R-03,
