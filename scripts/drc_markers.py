@@ -19,8 +19,17 @@ lists with the routed DEF they were drawn from.
       report, whose nets_rerouted is read), each net is marked '*' if it is
       in the list.
 
-Every line of a marker list must parse, and the top must hold 16 tiles,
-or the script stops with an error.
+  compare TOP_A TILE_A VIOLATIONS_A TOP_B TILE_B VIOLATIONS_B [--names A B]
+      Markers per rule of two levels side by side: the count, the count per
+      mm of routed wire, the change of that rate, the count per SRAM and the
+      split between the tiles and the top's own area. The wire is the
+      centre-line length of the NETS section's wires, the figure that
+      sign-off reports as wire_length_um, of the top plus 16 times that of
+      the tile. Special nets, patches and vias are not counted.
+
+Every line of a marker list must parse, the top must hold 16 tiles, and for
+compare a list must hold markers, each DEF routed wire and each top an
+SRAM, or the script stops with an error.
 """
 import argparse
 import collections
@@ -30,6 +39,8 @@ import sys
 
 TILE_MASTER = "jdd_tile"
 TILE_COUNT = 16
+SRAM_MASTER = "fakeram_256x128"
+RATE_LIMIT = 10.0
 
 
 def die(msg):
@@ -221,6 +232,122 @@ def diff(args):
     print(f"{'Total':14s} {len(a):8d} {len(b):8d} {len(b) - len(a):+8d}")
 
 
+POINT = re.compile(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
+
+
+def wire_length(def_path):
+    scale = def_units(def_path)
+    total = 0
+    in_nets = False
+    with open(def_path) as f:
+        for line in f:
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            m = re.search(r"(?:ROUTED|NEW) M\d+ (.*)", line)
+            if not m:
+                continue
+            x = y = None
+            for px, py in POINT.findall(m.group(1)):
+                nx = x if px == "*" else int(px)
+                ny = y if py == "*" else int(py)
+                if x is not None:
+                    total += abs(nx - x) + abs(ny - y)
+                x, y = nx, ny
+    if total == 0:
+        die(f"{def_path}: no routed wire in NETS")
+    return total / scale
+
+
+def sram_count(top_def):
+    count = 0
+    with open(top_def) as f:
+        for line in f:
+            if re.match(r"\s*- \S+ " + SRAM_MASTER + r" ", line):
+                count += 1
+            if line.startswith("END COMPONENTS"):
+                break
+    if count == 0:
+        die(f"{top_def}: no {SRAM_MASTER}")
+    return count
+
+
+class Level:
+    def __init__(self, name, top_def, tile_def, violations):
+        self.name = name
+        self.markers = read_markers(violations)
+        if not self.markers:
+            die(f"{violations}: no markers")
+        width, height = tile_size(tile_def)
+        origins = tile_origins(top_def)
+        self.top_wire = wire_length(top_def)
+        self.tile_wire = wire_length(tile_def)
+        self.wire = self.top_wire + TILE_COUNT * self.tile_wire
+        self.srams = sram_count(top_def)
+        self.total = collections.Counter()
+        self.inside = collections.Counter()
+        for rule, x0, y0, x1, y1 in self.markers:
+            cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+            self.total[rule] += 1
+            if any(tx <= cx <= tx + width and ty <= cy <= ty + height
+                   for tx, ty in origins):
+                self.inside[rule] += 1
+
+    def rate(self, rule=None):
+        count = self.total[rule] if rule else sum(self.total.values())
+        return count / (self.wire / 1000)
+
+    def row(self, rule=None):
+        count = self.total[rule] if rule else sum(self.total.values())
+        inside = self.inside[rule] if rule else sum(self.inside.values())
+        return count, self.rate(rule), count / self.srams, inside, count - inside
+
+
+def change(a, b, rule=None):
+    if rule and a.total[rule] == 0:
+        return None
+    return 100 * (b.rate(rule) / a.rate(rule) - 1)
+
+
+def compare(args):
+    a = Level(args.names[0], args.top_a, args.tile_a, args.violations_a)
+    b = Level(args.names[1], args.top_b, args.tile_b, args.violations_b)
+
+    # wire and SRAMs
+    print(f"{'Level':24s} {a.name:>12s} {b.name:>12s}")
+    print(f"{'Wire, top (um)':24s} {a.top_wire:12.1f} {b.top_wire:12.1f}")
+    print(f"{'Wire, tile (um)':24s} {a.tile_wire:12.1f} {b.tile_wire:12.1f}")
+    print(f"{'Wire, top + 16 tiles':24s} {a.wire:12.1f} {b.wire:12.1f}")
+    print(f"{'SRAMs':24s} {a.srams:12d} {b.srams:12d}")
+    print()
+
+    # per rule
+    pair = f"{a.name:>9s} {b.name:>9s}"
+    print(f"{'':16s} {'Markers':>19s} {'Per mm':>19s} {'Change':>8s} "
+          f"{'Per SRAM':>19s} {'In tiles':>19s} {'Top area':>19s}")
+    print(f"{'Rule':16s} {pair} {pair} {'%':>8s} {pair} {pair} {pair}")
+    rules = sorted(set(a.total) | set(b.total),
+                   key=lambda r: (-a.total[r], -b.total[r], r))
+    risen = []
+    for rule in rules + [None]:
+        ca, ra, sa, ia, ta = a.row(rule)
+        cb, rb, sb, ib, tb = b.row(rule)
+        delta = change(a, b, rule)
+        text = "new" if delta is None else f"{delta:+.1f}"
+        # Judge the change as printed, so that a rise of exactly 10.0% is
+        # not flagged by a rounding error.
+        if rule and (delta is None or round(delta, 1) > RATE_LIMIT):
+            risen.append(rule)
+        print(f"{rule or 'Total':16s} {ca:9d} {cb:9d} {ra:9.4f} {rb:9.4f} {text:>8s} "
+              f"{sa:9.2f} {sb:9.2f} {ia:9d} {ib:9d} {ta:9d} {tb:9d}")
+    print()
+    print(f"Rate up by more than {RATE_LIMIT:.0f}%: {' '.join(risen) or 'none'}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     sub = parser.add_subparsers(dest="command", required=True)
@@ -236,8 +363,20 @@ def main():
     d.add_argument("violations_b")
     d.add_argument("--nets")
     d.set_defaults(func=diff)
+    c = sub.add_parser("compare")
+    for level in ("a", "b"):
+        c.add_argument("top_" + level)
+        c.add_argument("tile_" + level)
+        c.add_argument("violations_" + level)
+    c.add_argument("--names", nargs=2, default=["A", "B"])
+    c.set_defaults(func=compare)
     args = parser.parse_args()
-    args.func(args)
+
+    # A missing or unreadable input stops every mode with its name.
+    try:
+        args.func(args)
+    except OSError as error:
+        die(f"{error.filename}: {error.strerror}")
 
 
 if __name__ == "__main__":

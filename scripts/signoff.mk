@@ -76,19 +76,42 @@ signoff-checks signoff-checks-eco:
 # in runs/signoff.csv: release 1.1 (the tile and the ECO top), then the
 # compact derivative of release 2.0. The released top of 1.0 is held to its
 # committed views alone, since its layout is that of release 1.0.
-SIGNOFF_LEVELS   := jdd_tile jdd_top_eco jdd_tile_compact jdd_top_compact
-SIGNOFF_RELEASED := $(BUILD)/signoff/rebuilt_jdd_top
+# signoff-released and signoff-compact are the two halves, for a rebuild
+# that is split between clones of one commit.
+SIGNOFF_LEVELS_RELEASED := jdd_tile jdd_top_eco
+SIGNOFF_LEVELS_COMPACT  := jdd_tile_compact jdd_top_compact
+SIGNOFF_LEVELS          := $(SIGNOFF_LEVELS_RELEASED) $(SIGNOFF_LEVELS_COMPACT)
+SIGNOFF_RELEASED        := $(BUILD)/signoff/rebuilt_jdd_top
+
+.PHONY: signoff-released signoff-compact
+
+# signoff_levels LEVELS: the whole recorded run of each level, in order
+signoff_levels = for level in $(1); do \
+                   echo "== signoff $$level"; \
+                   $(SIGNOFF_RUN) signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+                 done
 
 signoff: signoff-build-eco signoff-build-compact
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-checks-eco || status=1; \
 	$(MAKE) --no-print-directory compact-checks || status=1; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  echo "== signoff $$level"; \
-	  $(SIGNOFF_RUN) signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	done; \
+	$(call signoff_levels,$(SIGNOFF_LEVELS)); \
 	echo "== signoff jdd_top, committed views"; \
 	$(SIGNOFF_RUN) signoff/jdd_top.toml --only rebuilt --out $(SIGNOFF_RELEASED) || status=1; \
+	exit $$status
+
+signoff-released: signoff-build-eco
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-checks-eco || status=1; \
+	$(call signoff_levels,$(SIGNOFF_LEVELS_RELEASED)); \
+	echo "== signoff jdd_top, committed views"; \
+	$(SIGNOFF_RUN) signoff/jdd_top.toml --only rebuilt --out $(SIGNOFF_RELEASED) || status=1; \
+	exit $$status
+
+signoff-compact: signoff-build-compact
+	@status=0; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
+	$(call signoff_levels,$(SIGNOFF_LEVELS_COMPACT)); \
 	exit $$status
 
 # The release runs follow make signoff and its record, since a release run
@@ -128,3 +151,35 @@ drc-markers: $(DRC_RUN_RELEASED)/drc/violations.txt
 	$(PYTHON) $(DRC_MARKERS) summary $(ECO_DIR)/final.def $(BUILD)/tile/final.def $(DRC_LIST_ECO)
 	$(PYTHON) $(DRC_MARKERS) diff $(TOP_DIR)/final.def $(DRC_RUN_RELEASED)/drc/violations.txt \
 	    $(ECO_DIR)/final.def $(DRC_LIST_ECO) --nets $(ECO_DIR)/eco_report.json
+
+# -----------------------------------------------------------------------------
+# DRC markers of 2.0 against 1.1
+# -----------------------------------------------------------------------------
+
+# The compact top's unjudged markers by rule against those of the 1.1 top,
+# per mm of routed wire (top plus 16 tiles), per SRAM and split between the
+# tiles and the top's own area (R-57, Compact Top: DRC Markers Against
+# Release 1.1). It reads the DRC lists of the last whole or release runs of
+# both tops and runs no check. A list older than its top's or tile's GDS
+# fails the target.
+DRC_LIST_COMPACT := $(BUILD)/signoff/jdd_top_compact/drc/violations.txt
+DRC_COMPARE_DIR  := $(BUILD)/drc_markers_compact
+
+.PHONY: drc-markers-compact
+
+drc-markers-compact:
+	@for list in $(DRC_LIST_ECO) $(DRC_LIST_COMPACT); do \
+	  test -f $$list || { echo "no DRC list $$list: run make signoff"; exit 1; }; \
+	done
+	@for gds in $(ECO_DIR)/final.gds $(BUILD)/tile/final.gds; do \
+	  test $(DRC_LIST_ECO) -nt $$gds || { echo "the 1.1 top's DRC list is older than $$gds: run make signoff"; exit 1; }; \
+	done
+	@for gds in $(COMPACT_TOP_DIR)/final.gds $(COMPACT_TILE_DIR)/final.gds; do \
+	  test $(DRC_LIST_COMPACT) -nt $$gds || { echo "the compact top's DRC list is older than $$gds: run make signoff"; exit 1; }; \
+	done
+	@mkdir -p $(DRC_COMPARE_DIR)
+	$(PYTHON) $(DRC_MARKERS) compare \
+	    $(ECO_DIR)/final.def $(BUILD)/tile/final.def $(DRC_LIST_ECO) \
+	    $(COMPACT_TOP_DIR)/final.def $(COMPACT_TILE_DIR)/final.def $(DRC_LIST_COMPACT) \
+	    --names 1.1 2.0 > $(DRC_COMPARE_DIR)/compare.txt
+	@cat $(DRC_COMPARE_DIR)/compare.txt

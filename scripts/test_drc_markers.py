@@ -100,3 +100,81 @@ def test_top_without_sixteen_tiles_fails():
 def test_turned_tile_fails():
     rc, _, err = run("summary", case("top_turned_tile.def"), case("tile.def"), case("markers_a.txt"))
     assert rc != 0 and "turned E" in err
+
+
+# -----------------------------------------------------------------------------
+# compare
+# -----------------------------------------------------------------------------
+
+COMPARE_CASES = os.path.join(ROOT, "tests", "cases", "drc_markers_compare")
+
+
+def compare_case(name):
+    return os.path.join(COMPARE_CASES, name)
+
+
+def compare(list_a="markers_a.txt", list_b="markers_b.txt",
+            tile_a="tile_a.def", top_b="top_b.def"):
+    return run("compare",
+               compare_case("top_a.def"), compare_case(tile_a), compare_case(list_a),
+               compare_case(top_b), compare_case("tile_b.def"), compare_case(list_b))
+
+
+def rule_rows(stdout):
+    lines = stdout.splitlines()
+    start = next(n for n, line in enumerate(lines) if line.startswith("Rule")) + 1
+    rows = {}
+    for line in lines[start:]:
+        if not line.strip():
+            break
+        rule, *values = line.split()
+        rows[rule] = tuple(values)
+    return rows
+
+
+def test_compare_wire_counts_nets_of_top_and_sixteen_tiles():
+    # Special nets, patches and vias add no length, and a wire's end
+    # extension is ignored.
+    rc, out, err = compare()
+    assert rc == 0, err
+    lines = [line.split() for line in out.splitlines()[:5]]
+    assert lines[1][-2:] == ["400.0", "300.0"]
+    assert lines[2][-2:] == ["25.0", "12.5"]
+    assert lines[3][-2:] == ["800.0", "500.0"]
+    assert lines[4] == ["SRAMs", "2", "2"]
+
+
+def test_compare_gives_rates_change_and_split_by_rule():
+    rc, out, err = compare()
+    assert rc == 0, err
+    assert rule_rows(out) == {
+        # markers, per mm, change, per SRAM, in tiles, top area; one marker
+        # of B lies in B's larger tile, outside A's outline
+        "M1.S.2": ("16", "11", "20.0000", "22.0000", "+10.0", "8.00", "5.50", "0", "0", "16", "11"),
+        "GATE.S.1": ("8", "6", "10.0000", "12.0000", "+20.0", "4.00", "3.00", "4", "3", "4", "3"),
+        "V4.M5.AUX.2": ("4", "2", "5.0000", "4.0000", "-20.0", "2.00", "1.00", "0", "0", "4", "2"),
+        "M4.S.3": ("2", "0", "2.5000", "0.0000", "-100.0", "1.00", "0.00", "1", "0", "1", "0"),
+        "GATE.ACTIVE.S.4": ("0", "1", "0.0000", "2.0000", "new", "0.00", "0.50", "0", "0", "0", "1"),
+        "Total": ("30", "20", "37.5000", "40.0000", "+6.7", "15.00", "10.00", "5", "3", "25", "17"),
+    }
+
+
+def test_compare_flags_rates_up_by_more_than_ten_percent():
+    # M1.S.2 rises by exactly 10%, which is not flagged.
+    rc, out, err = compare()
+    assert rc == 0, err
+    assert out.splitlines()[-1] == "Rate up by more than 10%: GATE.S.1 GATE.ACTIVE.S.4"
+
+
+def test_compare_bad_inputs_fail():
+    rc, out, err = compare(list_b=os.path.join(CASES, "markers_bad.txt"))
+    assert rc != 0 and "markers_bad.txt:2: bad coordinate" in err and not out
+    rc, out, err = compare(list_a="missing.txt")
+    assert rc != 0 and "missing.txt: No such file or directory" in err
+    assert "Traceback" not in err and not out
+    rc, _, err = compare(list_b="markers_empty.txt")
+    assert rc != 0 and "markers_empty.txt: no markers" in err
+    rc, _, err = compare(tile_a=os.path.join(CASES, "tile.def"))
+    assert rc != 0 and "tile.def: no routed wire in NETS" in err
+    rc, _, err = compare(top_b=os.path.join(CASES, "top.def"))
+    assert rc != 0 and "top.def: no fakeram_256x128" in err
