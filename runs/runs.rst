@@ -78,6 +78,7 @@ R-47   tile compact  sign-off        +37.0      0         +12.1 FF   0         0
 R-48   top compact   sign-off        +24.2      0         +9.2 FF    0         0      72,604 of 132,503     compact_signoff
 R-49   tile compact  release         +37.0      0         +12.1 FF   0         0      1,601 of 2,701        compact_signoff
 R-50   top compact   release         +24.2      0         +9.2 FF    0         0      72,604 of 132,503     compact_signoff
+R-51   top compact   equivalence     n/a        n/a       n/a        n/a       n/a    n/a                   top_equivalence
 R-56   top compact   flat power      n/a        n/a       n/a        n/a       n/a    n/a                   compact_power
 R-57   top compact   DRC markers     n/a        n/a       n/a        n/a       n/a    n/a                   compact_drc_markers
 =====  ============  ==============  =========  ========  =========  ========  =====  ====================  ===============
