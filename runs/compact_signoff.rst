@@ -112,3 +112,7 @@ answer after 1,800 s, and neither does the same job on the 1.x top, so it
 fails; its copy with one gate inverted is refused in 64 s. The proof stays
 open in ``signoff/pending`` and out of CI. Sign-off's own equivalence check
 passed on the routed netlist in R-48.
+
+Run R-51 (runs/top_equivalence.rst) later found the cause in the proof's
+job, which had checked for pulses on crossings. Without that check the
+proof passes in about 10 s, and the pending row was removed.

@@ -47,7 +47,11 @@ result.
 | `make band-count` | the east-west nets across the SRAM row of the placed 1.x and compact tops |
 | `make signoff-build-compact` | both compact levels to GDS with their views |
 | `make signoff` | build, own checks, whole recorded runs of the tile, the ECO top, the compact tile and the compact top, and the released top's committed views |
-| `make signoff-release` | after `make signoff`, one release run of each of those four levels |
+| `make signoff-release` | after `make signoff`, one release run of each of those four levels (`SIGNOFF_LEVELS` narrows the list) |
+| `make signoff-released`, `make signoff-compact` | the two halves of `make signoff` (1.x levels with the released top's views, and 2.0's levels), for a rebuild split between clones of one commit |
+| `make compact-power` | the compact top's power by part, class and flavour on the workload at TT |
+| `make drc-markers`, `make drc-markers-compact` | sign-off's unjudged DRC markers of 1.1 against 1.0, and of 2.0 against 1.1 |
+| `make equivalence-top` | the stitched netlist of a top (`EQUIV_TOP_LEVEL`, the compact top by default) proved against its RTL |
 | `make handoff`, `make handoff-1.0`, `make handoff-2.0` | the hand-off set of release 1.1 in `build/handoff/`, of release 1.0 in `build/handoff-1.0/`, of release 2.0 in `build/handoff-2.0/` |
 | `make picture`, `make picture-tile`, `make picture-compact` | the layout pictures in `doc/images/` |
 | `make ci` | the integration test that CI runs |
