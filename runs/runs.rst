@@ -79,8 +79,17 @@ R-48   top compact   sign-off        +24.2      0         +9.2 FF    0         0
 R-49   tile compact  release         +37.0      0         +12.1 FF   0         0      1,601 of 2,701        compact_signoff
 R-50   top compact   release         +24.2      0         +9.2 FF    0         0      72,604 of 132,503     compact_signoff
 R-51   top compact   equivalence     n/a        n/a       n/a        n/a       n/a    n/a                   top_equivalence
+R-52   top compact   own checks      +26.2      n/a       +9.8 FF    n/a       n/a    n/a                   clean_rebuild_2
+R-53   tile compact  sign-off        +37.0      0         +12.1 FF   0         0      1,601 of 2,701        clean_rebuild_2
+R-54   top compact   sign-off        +24.2      0         +9.2 FF    0         0      72,604 of 132,503     clean_rebuild_2
+R-55   top (1.1)     own checks      +23.3      n/a       +9.9 FF    n/a       n/a    n/a                   clean_rebuild_2
 R-56   top compact   flat power      n/a        n/a       n/a        n/a       n/a    n/a                   compact_power
 R-57   top compact   DRC markers     n/a        n/a       n/a        n/a       n/a    n/a                   compact_drc_markers
+R-58   tile          sign-off        +13.4      0         +11.4 FF   0         0      1,613 of 2,701        clean_rebuild_2
+R-59   top (1.1)     sign-off        +28.5      0         +9.7 FF    n/a       0      72,911 of 178,774     clean_rebuild_2
+R-60   top (1.0)     rebuilt views   n/a        n/a       n/a        n/a       n/a    n/a                   clean_rebuild_2
+R-61   tile compact  release         +37.0      0         +12.1 FF   0         0      1,601 of 2,701        clean_rebuild_2
+R-62   top compact   release         +24.2      0         +9.2 FF    0         0      72,604 of 132,503     clean_rebuild_2
 =====  ============  ==============  =========  ========  =========  ========  =====  ====================  ===============
 
 The Area column is taken from two reports. At placement (R-01 to R-03,
