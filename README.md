@@ -39,18 +39,22 @@ for the central logic, which brings the busiest cut to 2,080 nets
 patch on the 1.1 RTL (`compact/rtl.patch`) that make applies to a copy, so
 the 1.x RTL, flow settings and configurations stay as they are. The
 derivation is in the specification's section on the compact derivative.
-The figures below come from the layouts of commit 26c075d and from runs
-R-37 to R-50 of [runs/runs.rst](runs/runs.rst).
 
-Release 1.1 against release 2.0, each from its sign-off runs (1.1: R-21,
-R-31, R-33; 2.0: R-47, R-48) and own checks:
+The layouts are those of commit 26c075d. `make signoff`, run as its 2.0
+and 1.x halves from two clean clones of commit 234190c, rebuilt them with
+equal MD5 sums, and its runs R-52 to R-62 ([runs/clean_rebuild_2.rst](runs/clean_rebuild_2.rst)) give the
+figures below, except where a figure names an older run of
+[runs/runs.rst](runs/runs.rst).
+
+Release 1.1 against release 2.0, from the whole runs of the clean rebuild
+(1.1: R-58, R-59; 2.0: R-53, R-54) and their own checks (R-55, R-52):
 
 | Figure | Release 1.1 | Release 2.0 |
 |---|---|---|
 | Die | 853.2 x 214.92 um, 183,370 um2, 3.97:1 | 735.696 x 185.49 um, 136,464 um2, 3.97:1 |
 | Band between the tile rows | 153.36 um | 114.21 um |
 | Tile | 98.928 x 28.62 um (2,831.3 um2) | 84.24 x 33.48 um (2,820.4 um2) |
-| Nets at the busiest cut, placed | 2,920 | 2,080 |
+| Nets at the busiest cut, placed (R-37, R-44) | 2,920 | 2,080 |
 | Setup slack at SS, tile and top | +13.4 ps, +28.5 ps | +37.0 ps, +24.2 ps |
 | Hold slack at FF, tile and top | +11.4 ps, +9.7 ps | +12.1 ps, +9.2 ps |
 | Flat timing, setup SS / hold FF | +23.3 ps / +9.9 ps | +26.2 ps / +9.8 ps |
@@ -58,18 +62,20 @@ R-31, R-33; 2.0: R-47, R-48) and own checks:
 | Cells in synthesis, top | 23,375 | 25,505 |
 | SLVT share, tile and top | 15.2%, 23.7% | 16.1%, 23.6% |
 | Static IR at the top, VDD / VSS | 0.77% / 0.64% | 0.90% / 1.25% |
-| Wire length, top | 1,307,730 um | 1,150,400 um |
+| Wire length, top | 1,307,729 um | 1,150,449 um |
+| Unjudged DRC markers, top (R-57) | 140,226, 55.9 per mm of wire (top and tiles) | 109,071, 49.1 per mm of wire (top and tiles) |
 
 Verdicts of release 2.0:
 
 | Level | Run | Verdict |
 |---|---|---|
-| `jdd_tile_compact` | R-47, whole run | SIGNOFF PASS, 28 checks |
-| `jdd_tile_compact` | R-49, release run | SIGNOFF PASS, 29 checks |
-| `jdd_top_compact` | R-48, whole run | SIGNOFF PASS, 30 checks |
-| `jdd_top_compact` | R-50, release run | SIGNOFF PASS, 31 checks |
-| Own checks on both compact levels | `make compact-checks`, 18 checks | all pass |
-| Release 1.x after this work's flow changes | `--only rebuilt` of 1.0's tile and top, `--only frozen,rebuilt` of the ECO top | PASS, and equal MD5 sums of the 1.x DEF and netlists |
+| `jdd_tile_compact` | R-53, whole run of `make signoff`, clean clone | SIGNOFF PASS, 28 checks |
+| `jdd_top_compact` | R-54, whole run of `make signoff`, clean clone | SIGNOFF PASS, 30 checks |
+| `jdd_tile_compact` | R-61, release run, clean clone | SIGNOFF PASS, 29 checks |
+| `jdd_top_compact` | R-62, release run, clean clone | SIGNOFF PASS, 31 checks |
+| Own checks on both compact levels | R-52, `make compact-checks`, 19 checks, clean clone | all pass |
+| `jdd_tile_compact`, `jdd_top_compact` | R-47 to R-50, whole and release runs on the working build | SIGNOFF PASS, 28, 30, 29 and 31 checks |
+| Release 1.x | R-58 to R-60 of the clean rebuild (see Release 1.1) | SIGNOFF PASS at the tile and the 1.1 top, 1.0's views held |
 
 Closed in release 2.0:
 
@@ -78,21 +84,41 @@ Closed in release 2.0:
   from it in the specification.
 - The compact tile in 84.24 x 33.48 um, 59.3% utilized when routed, and
   the compact top in 735.696 x 185.49 um (136,464 um2, under the goal of
-  137,500 um2), both signed off in whole runs (R-47, R-48) and release
-  runs (R-49, R-50). The compact top's global route has no overflow and
-  its detailed route no violation.
+  137,500 um2), both signed off in whole and release runs. The compact
+  top's global route has no overflow and its detailed route no violation.
 - The locked testbench passes on the compact RTL and its netlists with
   exactly two tile periods of 10,635 cycles (20.771 cycles per quad), so
   no cycle at a port changed.
+- The equivalence proof of the compact top's stitched netlist against its
+  RTL passes in about 10 s, and a copy with one inverted gate is refused
+  ([runs/top_equivalence.rst](runs/top_equivalence.rst), R-51). Its job
+  had checked for pulses on crossings, which with two clocks set the
+  synthesis stages aside and left the search without a relation between
+  the registers. Without that check the proof claims function alone;
+  sign-off's crossings check judges the crossings. The same job proves the
+  1.0 top's stitched and routed netlists and the compact top's routed
+  netlist. CI runs it.
 - Every own check on the compact levels passes: floorplan and scan targets
-  of both levels, the tile's equivalence proof, scan shift and order on the
-  tile and on all 17 chains of the top, the four-state reset check, flat
-  timing in both modes at both corners with all three path groups
-  positive, skew 35.0 ps (84.9 ps with the SRAM clock pins), and SLVT
-  share (R-48 layout, `make compact-checks`).
-- Release 1.1 is untouched: the changed flow files rebuild the 1.x tile,
-  1.0 top and ECO with equal MD5 sums of their DEF and netlists, and the
-  1.0 and 1.1 configurations' rebuilt and frozen checks pass.
+  of both levels, the equivalence proofs of the tile and the top, scan
+  shift and order on the tile and on all 17 chains of the top, the
+  four-state reset check, flat timing in both modes at both corners with
+  all three path groups positive, skew 35.0 ps (84.9 ps with the SRAM
+  clock pins), and SLVT share (R-52).
+- `make signoff` from clean clones of one commit, split into its 2.0 and
+  1.x halves, ends with every step passing and reproduces the working
+  build's DEF, netlists and views byte for byte (R-52 to R-62).
+- The compact top's power by part, class and flavour on the workload at TT
+  (`make compact-power`, [runs/compact_power.rst](runs/compact_power.rst),
+  R-56): SRAMs 24.95 mW (estimate), 16 tiles 15.54 mW, top logic
+  11.88 mW, 52.37 mW in all. The sum is 6.4% under sign-off's 55.93 mW,
+  because sign-off counts every tile at the figure of tile (0, 0), whose
+  group is the busiest; counted that way it is within 0.09%.
+- The compact top's unjudged DRC markers by rule against 1.1's, per mm of
+  wire and per SRAM (`make drc-markers-compact`,
+  [runs/compact_drc_markers.rst](runs/compact_drc_markers.rst), R-57):
+  12.1% fewer per mm. Four small rules rose by more than 10%, each with
+  its cause in the record (GATE.S.1, 242 to 396 markers, at fillers in the
+  unflipped row below the upper tiles).
 - `make handoff-2.0` gathers the hand-off set of release 2.0, and the
   integration notes give what changes for the chip from 1.1.
 
@@ -102,23 +128,16 @@ Open in release 2.0:
   assumed. The outline drawn for 1,600 routes them (no overflow, M6 over
   the SRAMs at most 58.7% used), so the estimate's route fill of 0.7 was
   conservative; the count itself missed its aim.
-- The equivalence proof of the compact top's stitched netlist against its
-  RTL (`make equivalence-top`) gives no answer after 1,800 s, as does the
-  same job on the 1.x top, so it fails. It stands in `signoff/pending` and
-  out of CI, which the requirements ask to run it. Sign-off's own
-  equivalence check passes on the routed netlist (R-48).
 - The SRAMs of the compact top are clocked up to 61.4 ps ahead of the
   registers' mean, against 15 ps in 1.x, for the streamer's long read of
   the westmost bank.
-- `make signoff` with both releases has not been run from a clean clone.
-  The compact levels' whole and release runs (R-47 to R-50) ran on the
-  working build, and the 1.x layouts were shown unchanged by MD5 sums and
-  partial runs, not rebuilt from an empty folder.
 - Mutant 99 survives on the compact RTL as on 1.1. The compact patch leaves
   the register file as it is, so 1.1's induction proof of unobservability
-  covers it. Timing, power and IR rest on the typical-only
-  SRAM model and are estimates. The top's DRC check leaves 109,071
-  markers in 14 unjudged rules (R-48), not compared with 1.1's.
+  covers it. Timing, power and IR rest on the typical-only SRAM model and
+  are estimates.
+- The deck of sign-off's DRC check runs on a fifth of the windows (282 of
+  1,406 on the compact top), so rules with a few dozen markers can move
+  between layouts by sampling alone.
 
 ### Release 1.1
 
@@ -127,7 +146,8 @@ routed top of release 1.0 that keeps every quad transferred at the port
 when the run enable is cleared: `quad_ready` falls on the `clk` edge that
 takes the clearing write, and the quad transferred on that edge is
 written. Its tile is that of 1.0. Its figures come from the layouts of
-commit 67a573b and from runs R-20 to R-36.
+commit 67a573b and from runs R-20 to R-36, reproduced by the clean
+rebuild of commit 234190c (R-55, R-58 to R-60).
 
 Verdicts of release 1.1:
 
@@ -138,6 +158,8 @@ Verdicts of release 1.1:
 | `jdd_top` of 1.1 (`signoff/jdd_top_eco.toml`), ECO R-30 | R-31, whole run | SIGNOFF PASS, 31 checks |
 | `jdd_top` of 1.1, ECO R-30 | R-33, release run | SIGNOFF PASS, 32 checks |
 | `jdd_tile` and `jdd_top` of 1.1, clean clone | R-34 and R-35, whole runs of `make signoff` | SIGNOFF PASS, 28 and 31 checks |
+| `jdd_tile` and `jdd_top` of 1.1, clean clone of 234190c | R-58 and R-59, whole runs of `make signoff`'s 1.x half | SIGNOFF PASS, 28 and 31 checks, figures as R-21 and R-31 |
+| `jdd_top` of 1.0, clean clone of 234190c | R-60, `--only rebuilt` | PASS |
 | `jdd_top` of 1.1, earlier ECO R-26 | R-27, whole run | SIGNOFF FAIL: routing, 1 corner-spacing fault on M2 at a rerouted net |
 | `jdd_top` of 1.0 | committed views against the rebuild (`--only rebuilt`) | PASS |
 | Own checks on the 1.1 top | `make signoff-checks-eco`, 20 checks | all pass |
@@ -227,32 +249,38 @@ Open:
   layouts decides on them.
 - The scan shift test runs at zero delay, and its order reference is traced
   from the flow's own clock-tree database of 1.0.
+- The own equivalence proof of the 1.1 top's routed netlist gives no
+  answer (R-51): the ECO edited the routed 1.0 netlist, so no synthesis
+  describes its cells and the search finds no relation between the
+  registers. The 1.0 top's netlists are proved, and sign-off's
+  equivalence check passes on the 1.1 top (R-31, R-59).
 
 ## Targets
 
-The targets of release 2.0 were measured on the compact tile's whole run
-R-47, the compact top's whole run R-48 and `make compact-checks` on the
-layouts of R-46.
+The targets of release 2.0 were measured on the clean rebuild: the compact
+tile's whole run R-53, the compact top's whole run R-54 and its own checks
+R-52 (`make compact-checks`), which gave the figures of R-47, R-48 and the
+own checks on the working build.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV | 889 ps | tile +37.0 ps, top +24.2 ps setup slack | R-47, R-48 |
-| Hold at FF | 0 ps | tile +12.1 ps, top +9.2 ps | R-47, R-48 |
-| Flat timing across both levels | positive | setup +26.2 ps (SS), hold +9.8 ps (FF) | `make compact-checks` |
-| Throughput | at most 22 cycles per quad, exactly 2 tile periods of 10,635 cycles | 20.771 | workload run, R-48 |
-| Skew in the core domain, flat | 100 ps | 35.0 ps (SS), 23.3 ps (FF) over 35,957 flip-flops; 84.9 ps with the SRAMs | `make compact-checks` |
-| Path group shuffle to tile | positive | +110.9 ps setup (SS), +55.4 ps hold (FF) | `make compact-checks` |
-| Path group tile to reduction | positive | +115.1 ps setup (SS), +40.4 ps hold (FF) | `make compact-checks` |
-| Path group pass-through | positive | +26.2 ps setup (SS), +34.5 ps hold (FF) | `make compact-checks` |
-| SLVT share | 28% of cells | tile 16.1%, top 23.6% | `make compact-checks` |
-| Tile utilization | 57 to 62% | 59.3% routed | `make compact-checks` |
-| Channels between tiles | at most 10 um | 8.208 um | `make compact-checks` |
-| Outline | about 4:1, at most 137,500 um2 | 735.696 x 185.49 um, 3.97:1, 136,464 um2 | R-48 goals |
-| Tile outline | at most 2,831.4 um2 | 84.24 x 33.48 um, 2,820.4 um2 | R-47 goals |
-| Static IR, top share | 2% | 0.90% VDD, 1.25% VSS | R-48 |
-| Power, workload at TT | none | 55.9 mW, SRAMs estimated | R-48 |
-| Cells, tile | estimate 25,000 | 8,017 | R-47 |
-| Cells, top | estimate 20,000 | 25,505 | R-48 |
+| Core clock, SS 0.63 V 100 C, OCV | 889 ps | tile +37.0 ps, top +24.2 ps setup slack | R-53, R-54 |
+| Hold at FF | 0 ps | tile +12.1 ps, top +9.2 ps | R-53, R-54 |
+| Flat timing across both levels | positive | setup +26.2 ps (SS), hold +9.8 ps (FF) | R-52 |
+| Throughput | at most 22 cycles per quad, exactly 2 tile periods of 10,635 cycles | 20.771 | workload run, R-54 |
+| Skew in the core domain, flat | 100 ps | 35.0 ps (SS), 23.3 ps (FF) over 35,957 flip-flops; 84.9 ps with the SRAMs | R-52 |
+| Path group shuffle to tile | positive | +110.9 ps setup (SS), +55.4 ps hold (FF) | R-52 |
+| Path group tile to reduction | positive | +115.1 ps setup (SS), +40.4 ps hold (FF) | R-52 |
+| Path group pass-through | positive | +26.2 ps setup (SS), +34.5 ps hold (FF) | R-52 |
+| SLVT share | 28% of cells | tile 16.1%, top 23.6% | R-52 |
+| Tile utilization | 57 to 62% | 59.3% routed | R-52 |
+| Channels between tiles | at most 10 um | 8.208 um | R-52 |
+| Outline | about 4:1, at most 137,500 um2 | 735.696 x 185.49 um, 3.97:1, 136,464 um2 | R-54 goals |
+| Tile outline | at most 2,831.4 um2 | 84.24 x 33.48 um, 2,820.4 um2 | R-53 goals |
+| Static IR, top share | 2% | 0.90% VDD, 1.25% VSS | R-54 |
+| Power, workload at TT | none | 55.9 mW, SRAMs estimated | R-54 |
+| Cells, tile | estimate 25,000 | 8,017 | R-53 |
+| Cells, top | estimate 20,000 | 25,505 | R-54 |
 
 The targets of release 1.1 were measured on the tile's whole run R-21, the
 1.1 top's whole run R-31 and the own checks on the 1.1 top (R-30).
@@ -292,11 +320,12 @@ compact derivative: the compact tile through routing and its views, which
 the top reads, and the compact top through global placement and chain
 stitching. On these it runs `signoff run --early` on both stitched layouts,
 the floorplan check of the stitched tile and top and of the routed tile,
-and the proof that the tile's stitched netlist equals its RTL. The proof of
-the compact top's stitched netlist gives no answer and is left out (see
-Open). From a clean clone with an empty build folder, `bash .ci/run` took
-13 min 54 s at commit 3b8efb0 and ended with every step passing. The 1.x flows, coverage and mutants are no
-longer in CI; `make signoff` runs them.
+and the proofs that the stitched netlists of the tile and of the top equal
+their RTL, with the top's copy holding one inverted gate, which the proof
+must refuse. From a clean clone with an empty build folder, `bash .ci/run`
+took 10 min 10 s at commit 0a4ffc3 and ended with every step passing. The
+1.x flows, coverage, mutants and whole sign-off runs are not in CI;
+`make signoff` runs them.
 
 The project needs these tools on the machine:
 
@@ -318,7 +347,8 @@ LEF and Liberty. `make views` rebuilds the committed views in `views/`.
 `make signoff` does all of that for both releases and then runs the own
 checks and one whole, recorded sign-off run a level (tile, 1.1 top, compact
 tile, compact top); `make signoff-release` follows it with the release
-runs. `make handoff` collects the hand-off set of 1.1 in `build/handoff/`
+runs. `make signoff-released` and `make signoff-compact` are its 1.x and
+2.0 halves. `make handoff` collects the hand-off set of 1.1 in `build/handoff/`
 and `make handoff-2.0` that of 2.0 in `build/handoff-2.0/`.
 Each stage saves its database under `build/<level>/` and is redone when its
 inputs' content changes. [DEVELOPERS.md](DEVELOPERS.md) says how to set up
