@@ -708,6 +708,7 @@ include tools/timing.mk
 include scripts/signoff.mk
 include scripts/scan.mk
 include scripts/power_breakdown.mk
+include scripts/load_share.mk
 
 # -----------------------------------------------------------------------------
 # Layout picture

@@ -90,6 +90,7 @@ R-59   top (1.1)     sign-off        +28.5      0         +9.7 FF    n/a       0
 R-60   top (1.0)     rebuilt views   n/a        n/a       n/a        n/a       n/a    n/a                   clean_rebuild_2
 R-61   tile compact  release         +37.0      0         +12.1 FF   0         0      1,601 of 2,701        clean_rebuild_2
 R-62   top compact   release         +24.2      0         +9.2 FF    0         0      72,604 of 132,503     clean_rebuild_2
+R-63   top compact   load shares     n/a        n/a       n/a        n/a       n/a    n/a                   load_share
 =====  ============  ==============  =========  ========  =========  ========  =====  ====================  ===============
 
 The Area column is taken from two reports. At placement (R-01 to R-03,

@@ -409,3 +409,14 @@ foreach name [lsort $tile_names] {
 }
 close $results
 puts "Results in $results_file"
+
+# -----------------------------------------------------------------------------
+# Further reports
+# -----------------------------------------------------------------------------
+
+# POWER_EXTRA_SCRIPT, when set, runs last in this session, with the activity
+# and the names above in place (scripts/load_share_power.tcl).
+set extra_script [setting POWER_EXTRA_SCRIPT none]
+if {$extra_script ne "none"} {
+  source $extra_script
+}
