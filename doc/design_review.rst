@@ -18,8 +18,10 @@ operation, limits, errors, resets and mode changes, and the area, timing and
 power budgets. Findings R1 to R14 come from that review and S1 to S3 from a
 second review of the corrected plan, and each of their fixes is now part of
 the Horley-JDD Engine Specification or the Horley-JDD Interface. Findings E1
-to E4 come from the review of the release 1.1 ECO (Section 4), and C1 to
-C5 from the review of the compact derivative of release 2.0 (Section 5).
+to E4 come from the review of the release 1.1 ECO (Section 4), C1 to C5
+from the review of the compact derivative of release 2.0 (Section 5), and
+L1 to L5 from the review of the low-power derivative of release 2.1
+(Section 6).
 
 Testbench runs are named by their ``+test`` plusarg, and implementation
 runs (R-01 and on) are those of the Implementation Runs table. Where a check
@@ -447,4 +449,81 @@ The review found no fault in the target's arithmetic (742 x 185 um at 4.01:1
 with an 85 x 33 um tile), the tile's 131 signal pins on an edge of about
 85 um, the shorter broadcast and pass-through wires, the compact levels'
 locked limits, or the lock check with the bench locked.
+
+Low-Power Derivative
+====================
+
+The low-power derivative (release 2.1) is the engine of release 2.0 with
+clock gates on the top's data registers (Horley-JDD Engine Specification,
+Section "Low-power derivative (release 2.1)"). The findings of the review
+of its plan, their fixes and their coverage are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 34 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - A rule that checks only the edge of a dropped load passes a gate
+       enable taken one edge late: the result word's quarter 0 loses its
+       load at edge E and takes slot 2's data at E+1, nothing reads at E,
+       and the SRAM writes a wrong word at E+4.
+     - High
+     - A gate on the exact 2.0 load condition keeps its register equal to
+       2.0's on every edge. A narrower enable (broadcast slices, weight
+       hold word, return registers) must keep the register equal to 2.0's
+       on every edge on which a reader samples it. Assertions bound to the
+       design from outside the locked bench compare each gated register
+       with a copy of its 2.0 logic on those edges.
+     - ``make read-rule`` (the five locked runs with the assertions) and
+       ``make read-rule-broken`` (copies with one gate enable delayed by
+       one edge, each refused by the assertions), and the locked workload
+       run.
+   * - L2
+     - In layer 4 the result word takes 40 bits on each of three slot
+       edges, in 10-bit fields that cross the quarters, and clears bits
+       [127:120]. One gate per quarter on its own slot leaves layer-3 bits
+       in every layer-4 word.
+     - High
+     - Each quarter's gate opens on ``lane_enable & (lane_layer_four |
+       lane_slot == q)``, so every quarter loads on every layer-4 slot
+       edge: 33.7% of the active window's edges against 25% per quarter
+       in layers 1 to 3.
+     - The locked workload and edge runs, bit-exact against the model,
+       the read-rule assertion on the result word, and the load-share
+       record (R-63).
+   * - L3
+     - At 1.8 uW per register the plan's groups give 3.90 mW against 3.93
+       mW asked, before the gates, the layer-4 correction and the enable
+       logic, so the estimate does not show that the target is reached.
+     - High
+     - The saving is worked group by group from measured load shares and
+       the 2.0 layout's power, with reserves named, and the target stays
+       at 53.0 mW.
+     - The load-share and group power table (R-63), and the power
+       breakdown of 2.1 against 2.0.
+   * - L4
+     - Moving layer 1's channels to groups 2 and 3 idles tile (0, 0),
+       whose figure sign-off counts 16 times, and lowers the count with no
+       real saving.
+     - High
+     - The tile's RTL is that of 2.0 and every tile's work per cycle is
+       unchanged. The flat breakdown with all 16 tiles must show the
+       saving as well as sign-off's count.
+     - The equivalence of the low-power tile with its RTL, which is the
+       compact tile's, and the flat power breakdown of 2.1 against 2.0,
+       tile by tile.
+   * - L5
+     - A share of value changes misses loads of an equal value (zeros
+       after ReLU, the empty channels of layer 1), so a gate sized from it
+       opens too rarely.
+     - Medium
+     - The load share counts the edges on which each group's 2.0 load
+       condition, or its readers' strobe, is true.
+     - ``make load-share`` and its record (R-63).
 

@@ -983,3 +983,117 @@ ahead of to 13.6 ps behind the mean (R-46), within a bound of 100 ps.
 
 The pass-through keeps its repeater chains of release 1.x at most 150 um
 apart, which on the shorter die gives five repeaters a bit.
+
+Low-power derivative (release 2.1)
+==================================
+
+The low-power derivative is the engine of release 2.0 with clock gates on
+the top's data registers, for an integrator whose power budget release
+2.0 does not meet. Its levels are ``jdd_tile_low_power`` and
+``jdd_top_low_power``, whose modules keep the names ``jdd_tile`` and
+``jdd_top``. Function, every cycle at a port, ports, port budgets, clocks,
+modes, resets, outline, pin shapes and every limit are those of release
+2.0, and so is the work of every tile on every cycle. The target is at most
+53.0 mW on the locked workload at TT, counted as for release 2.0, which
+drew 55.93 mW.
+
+Most of release 2.0's top registers are clocked on every edge and hold
+their value through a multiplexer or have no hold at all. The share of
+edges on which each group must load was measured on the workload before
+the RTL changed (R-63). The whole run, over which the power is counted,
+spends 77% of its edges on the weight programming with the engine idle.
+The active window runs from the first quad taken to the last RGB word
+taken.
+
+Gated groups
+------------
+
+The gated groups, their enables and their load shares are given in the
+following table. Every gate is a ``clock_gate`` with ``scan_en`` as its
+test enable, placed in the unit that holds its registers.
+
+==============================  =========  =====  ==========================================  ======  ======  ========
+Registers                       Flops      Gates  Enable                                      Run     Active  Kind
+==============================  =========  =====  ==========================================  ======  ======  ========
+``broadcast``, slice g          4 x 96     4      ``(column_read | gear_valid) &              5.45%   27.37%  Read
+                                                  group_active[g]``                           3.77%   18.94%  rule
+``held_word``, two halves       2 x 128    2      ``held_load`` (the sequencer's              0.33%   1.64%   Read
+                                                  ``command_gear_valid``)                                     rule
+``result_data``, copy c,        16 x 32    16     ``lane_enable & (lane_layer_four |          6.70%   33.66%  Exact
+quarter q                                         lane_slot == q)``
+``entry[i]``                    4 x 120    4      ``data_valid & write_pointer == i``         0.23%   1.16%   Exact
+Fill registers                  51         1      ``quad_taken``                              1.74%   8.72%   Exact
+``returned``, group g           4 x 88     4      ``return_enable[g]``                        18.75%  94.18%  Read
+                                                                                              12.62%  63.38%  rule
+``staging``, part p             8 x 32     8      ``core_reset | fetch_done |                 0.12%   0.00%   Exact
+                                                  (register_write & select_weight_data &
+                                                  weight_data_index == p)``
+Control registers               49         1      ``core_reset | register_write``             1.15%   0.00%   Exact
+``tile_count``                  16         1      ``core_reset | tile_drained``               0.00%   0.01%   Exact
+``crossing_read_data``,         33         1      ``respond``                                 1.19%   0.00%   Exact
+``crossing_error``
+==============================  =========  =====  ==========================================  ======  ======  ========
+
+The shares of the broadcast slices and return registers are for groups 0
+and 1 on the first line and groups 2 and 3 on the second. Those of the
+return registers are of the tiles' pipeline enable one edge before, which
+``return_enable`` covers. In all, 42 gates drive 2,389 flip-flops.
+
+An exact gate opens on every edge on which a bit that it drives takes a
+new value in release 2.0, so its registers equal release 2.0's on every
+edge. In layer 4 the result word takes 10-bit fields on three slot edges
+and clears bits [127:120], and these cross the quarters, so every quarter
+opens on every layer-4 slot edge. A quarter therefore opens on 33.66% of
+the active edges, against one slot edge in four in layers 1 to 3.
+
+Read rule
+---------
+
+A read-rule gate opens on fewer edges than release 2.0 loaded. Its
+registers must equal release 2.0's on every edge on which a reader samples
+them. The registers, their readers and the readers' strobes are given in
+the following table.
+
+======================  ===============================================  ==============================================
+Registers               Readers                                          Sampled on an edge where
+======================  ===============================================  ==============================================
+``broadcast``, slice g  Window and weight pieces of the tiles of         ``window_shift[g]`` or ``weight_load[4g + l]``
+                        group g                                          is high
+``held_word``           Broadcast register, through ``gear_word``        ``gear_valid`` is high
+``returned``, group g   Four-group add into ``lane_sum``                 Every edge after the first core reset
+======================  ===============================================  ==============================================
+
+A slice's gate opens on the edge on which its group's strobe is set, so it
+takes the same word that release 2.0 would hold there. The hold word loads
+on the edge before ``gear_valid`` rises, when the command stage ahead of it
+is set. The return registers of group g load on an edge where a command
+tag in stages 3 to 6 is valid for the group, which covers every edge after
+one on which the tiles' pipeline ran, and on every edge of a core reset.
+A core reset clears the tags while a tile may still take one edge, and it
+lasts at least 62 edges, so the load on the reset edges that follow keeps
+the registers equal to release 2.0's. The read-rule assertions
+(``tests/low_power/read_rule_check.sv``) compare every gated register with
+a copy of its release 2.0 logic on these edges in every run of the top
+bench on the RTL.
+
+The ports keep the values of release 2.0 on every cycle. ``rgb_data`` and
+``taken_data`` are port registers and stay as they are, as do the
+destinations of the APB crossing (``command_data``, ``command_address``,
+``command_write``) and the result path's stages 6 to 9, which load on
+92.8% of the active edges.
+
+Scan and test
+-------------
+
+Every gate passes the clock while ``scan_en`` is high, so in mode
+``shift`` every flip-flop shifts as in release 2.0. No flip-flop is added
+or removed, and the chains, their order and their lengths are those of
+release 2.0.
+
+Tile
+----
+
+The tile's RTL is that of release 2.0, whose weight pieces, window and
+pipeline are already gated. Tile (0, 0) loads its window on 25.73% of the
+active edges and runs its pipeline on 94.18%.
+
