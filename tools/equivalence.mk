@@ -9,8 +9,8 @@ EQUIV_WALL_S    := 1800
 EQUIV_JOB       := tools/eqcheck_tile.yaml.in
 SCAN_OUTPUTS    := scan_out
 
-# The tile level that is proved: the released tile, or tile_compact, which
-# has the same RTL in another outline
+# The tile level that is proved: the released tile, or tile_compact or
+# tile_low_power, which have the same RTL
 EQUIV_LEVEL     ?= tile
 EQUIV_DIR       := $(BUILD)/checks/eqcheck_$(EQUIV_LEVEL)
 EQUIV_INPUTS    := $(EQUIV_DIR)/inputs
