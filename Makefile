@@ -26,8 +26,10 @@ include flow/tile.mk
 include flow/top.mk
 include flow/tile_compact.mk
 include flow/top_compact.mk
+include flow/tile_low_power.mk
+include flow/top_low_power.mk
 
-LEVELS         := tile top tile_compact top_compact
+LEVELS         := tile top tile_compact top_compact tile_low_power top_low_power
 STAGES         := synth floorplan scan pdn pins place report stitch cts groute route final gds
 
 # -----------------------------------------------------------------------------
@@ -276,9 +278,9 @@ $(BUILD)/%/place_timing.rpt: $(BUILD)/%/report.stamp
 
 # The top's outline and slots come from the tile and SRAM views, not from its
 # own cell area, so its floorplan, grid and pin stages have rules of their own.
-# They serve every top level: the released top and the compact one, each
-# with the tile abstract that it places.
-TOP_LEVELS     := top top_compact
+# They serve every top level: the released top, the compact one and the
+# low-power one, each with the tile abstract that it places.
+TOP_LEVELS     := top top_compact top_low_power
 TOP_DIR        := $(BUILD)/top
 top_setting     = $(call setting,$*,$(1),$(2))
 top_rule        = $(foreach level,$(TOP_LEVELS),$(BUILD)/$(level)/$(1))
@@ -529,7 +531,7 @@ corner.typical  := $(TYPICAL_LIBS)
 # until a routed one existed, but make decides that when it reads this file,
 # so a clean build wrote the typical view, which the top's build never asks
 # for again, from the placed tile.
-TILE_LEVELS     := tile tile_compact
+TILE_LEVELS     := tile tile_compact tile_low_power
 
 # abstract_env VIEW,LEVEL: the session that writes one view of a tile level
 abstract_env    = $(call layout_env,$(2)) $($(2).report) $($(2).abstract) \
@@ -656,8 +658,11 @@ views-update: $(BUILT_VIEWS)
 include scripts/eco.mk
 include scripts/compact.mk
 include scripts/compact_checks.mk
+include scripts/low_power.mk
+include scripts/low_power_checks.mk
 include tools/eco_bench.mk
 include scripts/eco_bench.mk
+include scripts/read_rule.mk
 
 # -----------------------------------------------------------------------------
 # Hand-off set

@@ -45,7 +45,42 @@ write_figures $stage_dir/groute_routed.txt
 global_route -start_incremental
 repair_design
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+set setup_options {}
+if {[info exists ::env(SETUP_REPAIR_OPTIONS)]} {
+  set setup_options $::env(SETUP_REPAIR_OPTIONS)
+}
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$setup_options
+
+# SLVT cells on paths with ample slack go back to LVT, and setup repair
+# then mends the few paths that this leaves under the margin.
+if {[info exists ::env(SLVT_RECOVERY_SLACK)]} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match *_75t_SL $name] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set slower [[ord::get_db] findMaster "[string range $name 0 end-2]L"]
+    if {$slower eq "NULL"} {
+      continue
+    }
+    set slack inf
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      set pin_slack [get_property $pin slack_max]
+      if {[string is double -strict $pin_slack] && $pin_slack < $slack} {
+        set slack $pin_slack
+      }
+    }
+    if {$slack > $::env(SLVT_RECOVERY_SLACK)} {
+      replace_cell [get_cells [$inst getName]] [$slower getName]
+      incr swapped
+    }
+  }
+  puts "SLVT cells swapped to LVT: $swapped"
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$setup_options
+}
+
 # Hold repair otherwise takes setup slack down to zero. Where a stage sets
 # HOLD_SETUP_MARGIN it keeps that much, so that hold buffers stay off the
 # paths that bind setup.

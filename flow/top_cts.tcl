@@ -234,7 +234,11 @@ write_figures $stage_dir/cts_tree.txt
 # -----------------------------------------------------------------------------
 
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+set setup_options {}
+if {[info exists ::env(SETUP_REPAIR_OPTIONS)]} {
+  set setup_options $::env(SETUP_REPAIR_OPTIONS)
+}
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$setup_options
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 detailed_placement

@@ -67,12 +67,23 @@ ITEMS = {
 
 # Levels and the rules that each is held to. The compact derivative's levels
 # follow the released ones, and their settings files take most values from
-# the released files by reference.
+# the released files by reference. The low-power levels take the compact
+# levels' settings in turn.
 RULES = {
-    "tile":         "tile",
-    "top":          "top",
-    "tile_compact": "tile",
-    "top_compact":  "top",
+    "tile":           "tile",
+    "top":            "top",
+    "tile_compact":   "tile",
+    "top_compact":    "top",
+    "tile_low_power": "tile",
+    "top_low_power":  "top",
+}
+
+# Settings files that a level's own file refers to, read before it
+SETTINGS_BASES = {
+    "tile_compact":   ["tile"],
+    "top_compact":    ["top"],
+    "tile_low_power": ["tile", "tile_compact"],
+    "top_low_power":  ["top", "top_compact"],
 }
 
 SHOWN_PER_ITEM = 12
@@ -624,7 +635,7 @@ def read_settings(flow_dir, level):
     """Stage settings of one level, as {stage: {NAME: value}}."""
     path = os.path.join(flow_dir, f"{level}.mk")
     if RULES[level] != level:
-        return path, evaluated_settings(flow_dir, level, RULES[level])
+        return path, evaluated_settings(flow_dir, level, SETTINGS_BASES[level])
     settings = {}
     with open(path) as source:
         text = source.read().replace("\\\n", " ")
@@ -647,10 +658,10 @@ def stage_values(value):
     return values
 
 
-def evaluated_settings(flow_dir, level, base):
-    """Settings of a level that takes its base level's by reference, as make
-    reads them from both files."""
-    files = [os.path.join(flow_dir, f"{name}.mk") for name in (base, level)]
+def evaluated_settings(flow_dir, level, bases):
+    """Settings of a level that takes its base levels' by reference, as make
+    reads them from all their files."""
+    files = [os.path.join(flow_dir, f"{name}.mk") for name in bases + [level]]
     for path in files:
         with open(path):
             pass
@@ -1425,12 +1436,12 @@ def report(design_name, stage, results):
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed or final layout to the floorplan and scan targets.")
     parser.add_argument("--level", choices=list(RULES), required=True,
-                        help="tile or top, or a compact level, held to the same rules")
+                        help="tile or top, or a compact or low-power level, held to the same rules")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or final DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and macro LEF")
     parser.add_argument("--flow-dir", default="flow",
-                        help="folder of the level's settings (LEVEL.mk, and for a compact level also the "
-                             "released level's file that it refers to)")
+                        help="folder of the level's settings (LEVEL.mk, and for a derived level also the "
+                             "files that it refers to)")
     parser.add_argument("--stage", choices=["place", "final"], default="place")
     parser.add_argument("--utilization-window", type=float, nargs=2, metavar=("LOW", "HIGH"),
                         help="tile utilization window in percent; by default 57 to 62 for the final "
@@ -1483,7 +1494,7 @@ def main():
             checker.check_chains(result)
         elif result.item == "routing-layers":
             checker.check_layers(result, settings_path, settings)
-    # A compact level has the released level's design name, so it is named too.
+    # A derived level has the released level's design name, so it is named too.
     label = design.name if RULES[options.level] == options.level else f"{design.name} ({options.level})"
     return report(label, options.stage, results)
 

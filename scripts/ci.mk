@@ -4,26 +4,28 @@
 # =============================================================================
 
 # CI holds every configuration's sources and benches, and builds only the
-# current design, the compact derivative, up to its placed and stitched
-# layouts. The released flows, coverage and mutants run in make signoff.
+# current designs, the compact and low-power derivatives, up to their placed
+# and stitched layouts. The released flows, coverage and mutants run in
+# make signoff.
 #
 # The layout stages run first and alone, at their own thread counts. The
 # steps that follow, which find the layouts built, run CI_LANES at a time,
 # each on at most CI_JOBS cores, with the output of each step kept together.
 SIGNOFF          := signoff
 CI_CHECKS        ?= lock,design,bench
-CI_CONFIGS       := jdd_tile jdd_top jdd_top_eco jdd_tile_compact jdd_top_compact
+CI_CONFIGS       := jdd_tile jdd_top jdd_top_eco jdd_tile_compact jdd_top_compact \
+                    jdd_tile_low_power jdd_top_low_power
 CI_LANES         ?= 2
 CI_JOBS          ?= 4
 
 CI_STEPS         := ci-model ci-floorplan-cases ci-liberty-cases ci-drc-marker-cases ci-reset \
-                    ci-compact-tile ci-compact-top \
+                    ci-compact-tile ci-compact-top ci-low-power-tile ci-low-power-top \
                     $(addprefix ci-function-,$(CI_CONFIGS))
 
-.PHONY: ci ci-steps ci-compact-build ci-model ci-floorplan-cases ci-liberty-cases ci-drc-marker-cases ci-reset
-.PHONY: $(addprefix ci-function-,$(CI_CONFIGS)) ci-compact-tile ci-compact-top
+.PHONY: ci ci-steps ci-compact-build ci-low-power-build ci-model ci-floorplan-cases ci-liberty-cases ci-drc-marker-cases ci-reset
+.PHONY: $(addprefix ci-function-,$(CI_CONFIGS)) ci-compact-tile ci-compact-top ci-low-power-tile ci-low-power-top
 
-ci: ci-compact-build
+ci: ci-compact-build ci-low-power-build
 	@$(MAKE) --no-print-directory -j $(CI_LANES) --output-sync=target ci-steps
 	@echo "ci: every step passed"
 
@@ -39,6 +41,15 @@ ci-steps: $(CI_STEPS)
 ci-compact-build: compact-source
 	@$(MAKE) --no-print-directory $(COMPACT_TILE_DIR)/final.odb $(TILE_COMPACT_ABSTRACT)
 	@$(MAKE) --no-print-directory $(COMPACT_TOP_DIR)/$(COMPACT_CHECK_STAGE).odb
+
+# -----------------------------------------------------------------------------
+# Layout of the low-power levels
+# -----------------------------------------------------------------------------
+
+# The same stages as for the compact levels
+ci-low-power-build: low-power-source
+	@$(MAKE) --no-print-directory $(LOW_POWER_TILE_DIR)/final.odb $(TILE_LOW_POWER_ABSTRACT)
+	@$(MAKE) --no-print-directory $(LOW_POWER_TOP_DIR)/$(LOW_POWER_CHECK_STAGE).odb
 
 # -----------------------------------------------------------------------------
 # Model and check cases
@@ -65,10 +76,11 @@ ci-reset:
 # Lock, sources and bench of every configuration
 # -----------------------------------------------------------------------------
 
-# The ECO and compact descriptions name patched copies of the sources, which
-# are made and held to the released descriptions first.
+# The ECO, compact and low-power descriptions name patched copies of the
+# sources, which are made and held to the released descriptions first.
 ci-function-jdd_top_eco: eco-source eco-design-check
 ci-function-jdd_tile_compact ci-function-jdd_top_compact: compact-source compact-design-check
+ci-function-jdd_tile_low_power ci-function-jdd_top_low_power: low-power-source low-power-design-check
 
 $(addprefix ci-function-,$(CI_CONFIGS)): ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff/ci_$*
@@ -94,3 +106,17 @@ ci-compact-tile: $(COMPACT_TILE_DIR)/final.odb $(TILE_COMPACT_ABSTRACT)
 ci-compact-top: $(COMPACT_TOP_DIR)/$(COMPACT_CHECK_STAGE).odb
 	$(call ci_early,jdd_top_compact,$(COMPACT_TOP_DIR)/$(COMPACT_CHECK_STAGE).def)
 	@$(MAKE) --no-print-directory compact-check-top-floorplan compact-equivalence-top compact-equivalence-top-inverted
+
+# -----------------------------------------------------------------------------
+# Low-power tile and top
+# -----------------------------------------------------------------------------
+
+# As for the compact levels
+ci-low-power-tile: $(LOW_POWER_TILE_DIR)/final.odb $(TILE_LOW_POWER_ABSTRACT)
+	$(call ci_early,jdd_tile_low_power,$(LOW_POWER_TILE_DIR)/$(LOW_POWER_CHECK_STAGE).def)
+	@$(MAKE) --no-print-directory low-power-check-tile-floorplan low-power-check-tile-final \
+	    low-power-equivalence-tile
+
+ci-low-power-top: $(LOW_POWER_TOP_DIR)/$(LOW_POWER_CHECK_STAGE).odb
+	$(call ci_early,jdd_top_low_power,$(LOW_POWER_TOP_DIR)/$(LOW_POWER_CHECK_STAGE).def)
+	@$(MAKE) --no-print-directory low-power-check-top-floorplan low-power-equivalence-top low-power-equivalence-top-inverted

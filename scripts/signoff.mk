@@ -42,7 +42,8 @@ SIGNOFF_CHECKS_ECO := check-tile-floorplan check-tile-final check-top-floorplan 
                       reset-check-fault tile-shift tile-shift-broken tile-shift-swapped \
                       $(ECO_CHECKS)
 
-.PHONY: signoff-build signoff-build-eco signoff-build-compact signoff-checks signoff-checks-eco signoff signoff-release
+.PHONY: signoff-build signoff-build-eco signoff-build-compact signoff-build-low-power signoff-checks signoff-checks-eco
+.PHONY: signoff signoff-release
 
 # Both levels to GDS, with the views that the top and the chip read
 signoff-build:
@@ -59,6 +60,14 @@ signoff-build-compact:
 	@$(MAKE) --no-print-directory tile_compact-gds $(TILE_COMPACT_ABSTRACT)
 	@$(MAKE) --no-print-directory top_compact-report top_compact-gds compact-views
 
+# Both low-power levels to GDS, with their views, and the final DEFs of the
+# compact levels, which their frozen checks start from
+signoff-build-low-power:
+	@$(MAKE) --no-print-directory compact-source low-power-source
+	@$(MAKE) --no-print-directory tile_compact-final top_compact-final
+	@$(MAKE) --no-print-directory tile_low_power-gds $(TILE_LOW_POWER_ABSTRACT)
+	@$(MAKE) --no-print-directory top_low_power-report top_low_power-gds low-power-views
+
 # Every check runs, and the target fails after the last one if any failed.
 signoff-checks:     CHECK_LIST = $(SIGNOFF_CHECKS)
 signoff-checks-eco: CHECK_LIST = $(SIGNOFF_CHECKS_ECO)
@@ -73,17 +82,19 @@ signoff-checks signoff-checks-eco:
 	echo "own checks: all $(words $(CHECK_LIST)) passed"
 
 # One whole sign-off run at a time, each tile before its top, each recorded
-# in runs/signoff.csv: release 1.1 (the tile and the ECO top), then the
-# compact derivative of release 2.0. The released top of 1.0 is held to its
-# committed views alone, since its layout is that of release 1.0.
-# signoff-released and signoff-compact are the two halves, for a rebuild
-# that is split between clones of one commit.
-SIGNOFF_LEVELS_RELEASED := jdd_tile jdd_top_eco
-SIGNOFF_LEVELS_COMPACT  := jdd_tile_compact jdd_top_compact
-SIGNOFF_LEVELS          := $(SIGNOFF_LEVELS_RELEASED) $(SIGNOFF_LEVELS_COMPACT)
-SIGNOFF_RELEASED        := $(BUILD)/signoff/rebuilt_jdd_top
+# in runs/signoff.csv: release 1.1 (the tile and the ECO top), the compact
+# derivative of release 2.0, then the low-power derivative of release 2.1.
+# The released top of 1.0 is held to its committed views alone, since its
+# layout is that of release 1.0. signoff-released, signoff-compact and
+# signoff-low-power are the parts, for a rebuild that is split between
+# clones of one commit.
+SIGNOFF_LEVELS_RELEASED  := jdd_tile jdd_top_eco
+SIGNOFF_LEVELS_COMPACT   := jdd_tile_compact jdd_top_compact
+SIGNOFF_LEVELS_LOW_POWER := jdd_tile_low_power jdd_top_low_power
+SIGNOFF_LEVELS           := $(SIGNOFF_LEVELS_RELEASED) $(SIGNOFF_LEVELS_COMPACT) $(SIGNOFF_LEVELS_LOW_POWER)
+SIGNOFF_RELEASED         := $(BUILD)/signoff/rebuilt_jdd_top
 
-.PHONY: signoff-released signoff-compact
+.PHONY: signoff-released signoff-compact signoff-low-power
 
 # signoff_levels LEVELS: the whole recorded run of each level, in order
 signoff_levels = for level in $(1); do \
@@ -91,10 +102,11 @@ signoff_levels = for level in $(1); do \
                    $(SIGNOFF_RUN) signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || status=1; \
                  done
 
-signoff: signoff-build-eco signoff-build-compact
+signoff: signoff-build-eco signoff-build-compact signoff-build-low-power
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-checks-eco || status=1; \
 	$(MAKE) --no-print-directory compact-checks || status=1; \
+	$(MAKE) --no-print-directory low-power-checks || status=1; \
 	$(call signoff_levels,$(SIGNOFF_LEVELS)); \
 	echo "== signoff jdd_top, committed views"; \
 	$(SIGNOFF_RUN) signoff/jdd_top.toml --only rebuilt --out $(SIGNOFF_RELEASED) || status=1; \
@@ -112,6 +124,12 @@ signoff-compact: signoff-build-compact
 	@status=0; \
 	$(MAKE) --no-print-directory compact-checks || status=1; \
 	$(call signoff_levels,$(SIGNOFF_LEVELS_COMPACT)); \
+	exit $$status
+
+signoff-low-power: signoff-build-low-power
+	@status=0; \
+	$(MAKE) --no-print-directory low-power-checks || status=1; \
+	$(call signoff_levels,$(SIGNOFF_LEVELS_LOW_POWER)); \
 	exit $$status
 
 # The release runs follow make signoff and its record, since a release run

@@ -81,6 +81,18 @@ COMPACT_TABLE = [
 ]
 CASE_TABLE += COMPACT_TABLE
 
+# The low-power levels take the compact levels' settings, which take the
+# released ones. A good case passes only when all three files are read.
+LOW_POWER_TABLE = [
+    ("tile_low_power_good_placed", "tile_low_power", "tile_good",      "flow",              [],                                 None,             ""),
+    ("tile_low_power_good_final",  "tile_low_power", "tile_good",      "flow",              ["--stage", "final", "--stitched"], None,             ""),
+    ("tile_low_power_pin_side",    "tile_low_power", "tile_pin_side",  "flow",              [],                                 "pin-sides",      "partial_sum[3] is on the north edge"),
+    ("tile_low_power_settings_m7", "tile_low_power", "tile_good",      "flow_low_power_m7", [],                                 "routing-layers", "tile_low_power.place SIGNAL_LAYERS=M2-M7 tops out at M7, not M5"),
+    ("top_low_power_good",         "top_low_power",  "top_good",       "flow",              ["--stitched"],                     None,             ""),
+    ("top_low_power_chain_tile",   "top_low_power",  "top_chain_tile", "flow",              ["--stitched"],                     "chains",         "chain 3 passes 0 tiles, not 1"),
+]
+CASE_TABLE += LOW_POWER_TABLE
+
 
 @pytest.mark.parametrize("name, level, layout, flow, options, failing, message", CASE_TABLE,
                          ids=[case[0] for case in CASE_TABLE])
@@ -116,6 +128,17 @@ def test_case_missing_layout():
 # A compact level whose settings file is missing can't be judged
 def test_case_compact_without_settings():
     code, output = run_checker("--level", "tile_compact",
+                               "--def", os.path.join(CASES, "tile_good.def"),
+                               "--lef", os.path.join(CASES, "cells.lef"),
+                               "--flow-dir", os.path.join(CASES, "flow_m7"))
+    assert code != 0, output
+    assert set(item_status(output).values()) == {"FAIL"}, output
+    assert "cannot run" in output and "tile_compact.mk" in output, output
+
+
+# A low-power level whose compact settings file is missing can't be judged
+def test_case_low_power_without_compact_settings():
+    code, output = run_checker("--level", "tile_low_power",
                                "--def", os.path.join(CASES, "tile_good.def"),
                                "--lef", os.path.join(CASES, "cells.lef"),
                                "--flow-dir", os.path.join(CASES, "flow_m7"))

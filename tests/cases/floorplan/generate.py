@@ -573,7 +573,7 @@ def write_settings(folder, level, signal, clock, pdn):
 
 # A compact level's settings take the released level's by reference, as
 # flow/tile_compact.mk and flow/top_compact.mk do, with a stage's own values
-# in OWN.
+# in OWN. A low-power level takes the compact level's in the same way.
 def write_compact_settings(folder, level, base, own=None):
     os.makedirs(folder, exist_ok=True)
     own = own or {}
@@ -613,6 +613,16 @@ def main():
                    "TAP_CELL=TAPCELL_ASAP7_75t_L PDN_STRAP_LAYER=M5")
     write_compact_settings(os.path.join(folder, "flow_compact_m7"), "tile_compact", "tile",
                            {"place": "$(filter-out SIGNAL_LAYERS=%,$(tile.place)) SIGNAL_LAYERS=M2-M7"})
+    write_compact_settings(os.path.join(folder, "flow"), "tile_low_power", "tile_compact")
+    write_compact_settings(os.path.join(folder, "flow"), "top_low_power", "top_compact")
+
+    # The low-power tile's placement taken to M7 over compact and released
+    # settings that hold
+    write_settings(os.path.join(folder, "flow_low_power_m7"), "tile", "M2-M5", "M4-M5",
+                   "TAP_CELL=TAPCELL_ASAP7_75t_L PDN_STRAP_LAYER=M5")
+    write_compact_settings(os.path.join(folder, "flow_low_power_m7"), "tile_compact", "tile")
+    write_compact_settings(os.path.join(folder, "flow_low_power_m7"), "tile_low_power", "tile_compact",
+                           {"place": "$(filter-out SIGNAL_LAYERS=%,$(tile_compact.place)) SIGNAL_LAYERS=M2-M7"})
 
     good = tiles["tile_good.def"]
     print(f"tile_good.def utilization {100 * good.cell_area() / good.core_area():.1f}%")

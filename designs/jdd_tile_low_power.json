@@ -1,0 +1,68 @@
+{
+  "top": "jdd_tile",
+  "files": [
+    "build/low_power/src/rtl/clock_gate.sv",
+    "build/low_power/src/rtl/jdd_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": null,
+  "bench": {
+    "top": "jdd_top_tb",
+    "files": [
+      "build/low_power/src/rtl/synchronizer.sv",
+      "build/low_power/src/rtl/reset_synchronizer.sv",
+      "build/low_power/src/rtl/sram_256x128.sv",
+      "build/low_power/src/rtl/input_packer.sv",
+      "build/low_power/src/rtl/activation_buffer.sv",
+      "build/low_power/src/rtl/weight_memory.sv",
+      "build/low_power/src/rtl/window_shuffle.sv",
+      "build/low_power/src/rtl/tile_reduction.sv",
+      "build/low_power/src/rtl/requantizer.sv",
+      "build/low_power/src/rtl/layer_sequencer.sv",
+      "build/low_power/src/rtl/output_streamer.sv",
+      "build/low_power/src/rtl/register_file.sv",
+      "build/low_power/src/rtl/apb_bridge.sv",
+      "build/low_power/src/rtl/pass_through.sv",
+      "build/low_power/src/rtl/bank_select.sv",
+      "build/low_power/src/rtl/jdd_top.sv",
+      "build/low_power/src/tb/jdd_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile_g0_l0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/jdd_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/jdd_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Compiling for Reconfigurable Computing: A Survey"
+    ]
+  }
+}

@@ -46,9 +46,14 @@ result.
 | `make compact-checks` | the own checks on the compact tile and top |
 | `make band-count` | the east-west nets across the SRAM row of the placed 1.x and compact tops |
 | `make signoff-build-compact` | both compact levels to GDS with their views |
-| `make signoff` | build, own checks, whole recorded runs of the tile, the ECO top, the compact tile and the compact top, and the released top's committed views |
-| `make signoff-release` | after `make signoff`, one release run of each of those four levels (`SIGNOFF_LEVELS` narrows the list) |
-| `make signoff-released`, `make signoff-compact` | the two halves of `make signoff` (1.x levels with the released top's views, and 2.0's levels), for a rebuild split between clones of one commit |
+| `make low-power-source`, `make low-power-design` | the low-power RTL (2.0 with `low_power/rtl.patch`) in `build/low_power/src/`, and the low-power levels' descriptions |
+| `make tile_low_power-gds`, `make top_low_power-gds` | the low-power tile and top to GDS in `build/tile_low_power/` and `build/top_low_power/` |
+| `make low-power-views`, `make low-power-views-update` | the low-power levels' LEF and Liberty in `build/low_power/views/`, copied to `low_power/views/` |
+| `make low-power-checks` | the own checks on the low-power tile and top |
+| `make signoff-build-low-power` | both low-power levels to GDS with their views, and the compact levels' final layouts that they keep |
+| `make signoff` | build, own checks, whole recorded runs of the tile, the ECO top, the compact tile and top, the low-power tile and top, and the released top's committed views |
+| `make signoff-release` | after `make signoff`, one release run of each of those six levels (`SIGNOFF_LEVELS` narrows the list) |
+| `make signoff-released`, `make signoff-compact`, `make signoff-low-power` | the three parts of `make signoff` (1.x levels with the released top's views, 2.0's levels and 2.1's levels), for a rebuild split between clones of one commit |
 | `make compact-power` | the compact top's power by part, class and flavour on the workload at TT |
 | `make drc-markers`, `make drc-markers-compact` | sign-off's unjudged DRC markers of 1.1 against 1.0, and of 2.0 against 1.1 |
 | `make equivalence-top` | the stitched netlist of a top (`EQUIV_TOP_LEVEL`, the compact top by default) proved against its RTL |
@@ -60,10 +65,13 @@ result.
 
 - Run `make views-update` and commit `views/`, since sign-off compares the
   committed LEF and Liberty with each rebuild. For the compact levels run
-  `make compact-views-update` and commit `compact/views/`.
+  `make compact-views-update` and commit `compact/views/`, and for the
+  low-power levels `make low-power-views-update` and `low_power/views/`.
 - Run `make power-sources` if the top's straps moved, and commit
   `signoff/jdd_top.sources.toml`, or `make compact-power-sources` and
-  `signoff/jdd_top_compact.sources.toml` for the compact top.
+  `signoff/jdd_top_compact.sources.toml` for the compact top, or
+  `make low-power-power-sources` and `signoff/jdd_top_low_power.sources.toml`
+  for the low-power top.
 - Redraw the pictures, and record the run in `runs/` with its commit.
 
 ## Sign-off

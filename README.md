@@ -312,17 +312,18 @@ The targets of release 1.1 were measured on the tile's whole run R-21, the
 `bash .ci/run` installs what the tests use and runs `make ci`, which is the
 test command. It runs the model's tests, the floorplan, Liberty and
 DRC-marker check cases, the four-state reset check and its fault case, and
-`signoff run --only lock,design,bench` for each of the five configurations
+`signoff run --only lock,design,bench` for each of the seven configurations
 (`jdd_tile`, `jdd_top`, `jdd_top_eco`, `jdd_tile_compact`,
-`jdd_top_compact`), whose ECO and compact sources it patches and holds to
-the released descriptions first. It builds only the current design, the
-compact derivative: the compact tile through routing and its views, which
-the top reads, and the compact top through global placement and chain
-stitching. On these it runs `signoff run --early` on both stitched layouts,
-the floorplan check of the stitched tile and top and of the routed tile,
-and the proofs that the stitched netlists of the tile and of the top equal
-their RTL, with the top's copy holding one inverted gate, which the proof
-must refuse. From a clean clone with an empty build folder, `bash .ci/run`
+`jdd_top_compact`, `jdd_tile_low_power`, `jdd_top_low_power`), whose ECO,
+compact and low-power sources it patches and holds to the released
+descriptions first. It builds only the current designs, the compact and
+low-power derivatives: each tile through routing and its views, which its
+top reads, and each top through global placement and chain stitching. On
+these it runs `signoff run --early` on the stitched layouts, the floorplan
+check of the stitched tiles and tops and of the routed tiles, and the
+proofs that the stitched netlists of the tiles and of the tops equal their
+RTL, with each top's copy holding one inverted gate, which the proof must
+refuse. From a clean clone with an empty build folder, `bash .ci/run`
 took 10 min 10 s at commit 0a4ffc3 and ended with every step passing. The
 1.x flows, coverage, mutants and whole sign-off runs are not in CI;
 `make signoff` runs them.
