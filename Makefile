@@ -663,6 +663,7 @@ include scripts/low_power_checks.mk
 include tools/eco_bench.mk
 include scripts/eco_bench.mk
 include scripts/read_rule.mk
+include scripts/low_power_release.mk
 
 # -----------------------------------------------------------------------------
 # Hand-off set

@@ -187,6 +187,92 @@ def test_case_break_tool_no_arc(tmp_path):
 
 
 # -----------------------------------------------------------------------------
+# Report without bounds
+# -----------------------------------------------------------------------------
+
+# Name, edits of the case, exit status, text of a difference. A table read
+# at the released points is linear between the new points: 10 + 80 * 9 / 49
+# at 10 fF on the new points 1 and 50, 10 + 30 * 9 / 19 on 1 and 20, where
+# 50 fF lies beyond the new table.
+REPORT_TABLE = [
+    ("report_value", [('"700.5,710.25,750"', '"700.5,810.25,750"')], 0,
+     "cell_rise: 1 of 6 differ, largest +100.000 ps at entry 1 (710.250 -> 810.250) (reported)"),
+    ("report_area", [("area : 120.5;", "area : 121.5;")], 0,
+     "DIFF cell block area: '120.5' -> '121.5' (reported)"),
+    ("report_regridded", [('values("10,25.5,90");', 'index_1("1,50");\n          values("10,90");')], 0,
+     "largest -0.806 ps at entry 1 (25.500 -> 24.694), new index_1 read at the released points (reported)"),
+    ("report_regridded_two", [('"720.5,730.25,770",\\\n                 "740,750.75,790.5"',
+                               '"720.5,770",\\\n                 "740,790.5"'),
+                              ('          values("720.5,770"', '          index_2("1,50");\n          values("720.5,770"')], 0,
+     "largest -1.474 ps at entry 4 (750.750 -> 749.276), new index_2 read at the released points (reported)"),
+    ("report_beyond", [('values("10,25.5,90");', 'index_1("1,20");\n          values("10,40");')], 0,
+     "largest -1.289 ps at entry 1 (25.500 -> 24.211), new index_1 read at the released points, "
+     "1 beyond the new table left out (reported)"),
+    ("report_pin_gone", [('      pin("quad_data[0]") {', '      pin("quad_data[2]") {')], 1,
+     "DIFF pin quad_data[0]: only in the released view (different shape)"),
+    ("report_arc_gone", [("timing_type : hold_rising;", "timing_type : hold_falling;")], 1,
+     "DIFF pin quad_data[1] arc clk hold_rising #1: only in the released view (different shape)"),
+    ("report_table_gone", [('        rise_transition(template_3) {\n          values("11,26.5,91");\n        }\n', "")], 1,
+     "DIFF pin quad_ready arc clk rising_edge #1 rise_transition: only in the released view (different shape)"),
+    ("report_direction", [("direction : output;\n      capacitance : 0.4400;", "direction : input;\n      capacitance : 0.4400;")], 1,
+     "DIFF pin rgb_valid attribute direction: 'output' -> 'input' (different shape)"),
+    ("report_variables", [("variable_1 : total_output_net_capacitance;", "variable_1 : input_net_transition;")], 1,
+     "table over total_output_net_capacitance against input_net_transition (different shape)"),
+]
+
+
+@pytest.mark.parametrize("name,edits,status,message", REPORT_TABLE, ids=[row[0] for row in REPORT_TABLE])
+def test_report(tmp_path, name, edits, status, message):
+    eco = edited(tmp_path, *edits)
+    code, output = run_compare(BLOCK, eco, "--report", "--largest", "3")
+    assert code == status, output
+    assert any(message in line for line in differences(output)), output
+    assert output.splitlines()[-1].startswith("PASS" if status == 0 else "FAIL"), output
+
+
+def test_report_largest(tmp_path):
+    eco = edited(tmp_path, ('"640,650,700"', '"640,600,700"'), ('"700.5,710.25,750"', '"700.5,720.25,750"'),
+                 ('"35,37,45"', '"35,37,47"'), ("capacitance : 0.4400;", "capacitance : 0.4500;"))
+    code, output = run_compare(BLOCK, eco, "--report", "--largest", "1")
+    assert code == 0, output
+    lines = output.splitlines()
+    assert "RANGE delay: 2 changed, from -50.000 to +10.000 ps" in lines, output
+    assert any(line.startswith("LARGEST delay: pin rgb_valid arc clk rising_edge #1 cell_fall: ") for line in lines), output
+    assert not any(line.startswith("LARGEST delay: pin quad_ready") for line in lines), output
+    assert "RANGE constraint: 1 changed, from +2.000 to +2.000 ps" in lines, output
+    assert "RANGE pin capacitance: 1 changed, from +0.010 to +0.010 fF" in lines, output
+    assert lines[-1].startswith("PASS liberty compare") and "every change reported without bounds" in lines[-1], output
+
+
+def test_report_takes_no_bounds(tmp_path):
+    code, output = run_compare(BLOCK, BLOCK, "--report", "--tolerance-ps", "5")
+    assert code == 2, output
+    assert "--report takes no bounds" in output
+    code, output = run_compare(BLOCK, BLOCK)
+    assert code == 2, output
+    assert "--tolerance-ps is required" in output
+
+
+def test_report_unreadable(tmp_path):
+    eco = edited(tmp_path, ('          values("640,650,700",\\', '          values("640,650,700",\\\n   ) }'))
+    code, output = run_compare(BLOCK, eco, "--report")
+    assert code == 2, output
+    code, output = run_compare(BLOCK, str(tmp_path / "none.lib"), "--report")
+    assert code == 2, output
+
+
+def test_break_tool_drop(tmp_path):
+    broken = tmp_path / "broken.lib"
+    result = subprocess.run([sys.executable, BREAK, BLOCK, str(broken), "--pin", "quad_data[0]", "--drop"],
+                            cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "without pin quad_data[0]" in result.stdout
+    code, output = run_compare(BLOCK, str(broken), "--report")
+    assert code == 1, output
+    assert differences(output) == ["DIFF pin quad_data[0]: only in the released view (different shape)"], output
+
+
+# -----------------------------------------------------------------------------
 # Built views
 # -----------------------------------------------------------------------------
 

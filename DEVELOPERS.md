@@ -50,6 +50,8 @@ result.
 | `make tile_low_power-gds`, `make top_low_power-gds` | the low-power tile and top to GDS in `build/tile_low_power/` and `build/top_low_power/` |
 | `make low-power-views`, `make low-power-views-update` | the low-power levels' LEF and Liberty in `build/low_power/views/`, copied to `low_power/views/` |
 | `make low-power-checks` | the own checks on the low-power tile and top |
+| `make low-power-liberty-compare` | the low-power levels' Liberty at SS and FF against the compact levels', every change in `build/low_power/liberty_compare/` and the largest of each kind shown, failing only where a view is missing, unreadable or lacks a pin, arc or table of the other |
+| `make low-power-liberty-compare-broken` | the same compare on a copy of the low-power top's SS view without one pin, which it must refuse |
 | `make signoff-build-low-power` | both low-power levels to GDS with their views, and the compact levels' final layouts that they keep |
 | `make signoff` | build, own checks, whole recorded runs of the tile, the ECO top, the compact tile and top, the low-power tile and top, and the released top's committed views |
 | `make signoff-release` | after `make signoff`, one release run of each of those six levels (`SIGNOFF_LEVELS` narrows the list) |
@@ -58,7 +60,9 @@ result.
 | `make drc-markers`, `make drc-markers-compact` | sign-off's unjudged DRC markers of 1.1 against 1.0, and of 2.0 against 1.1 |
 | `make equivalence-top` | the stitched netlist of a top (`EQUIV_TOP_LEVEL`, the compact top by default) proved against its RTL |
 | `make handoff`, `make handoff-1.0`, `make handoff-2.0` | the hand-off set of release 1.1 in `build/handoff/`, of release 1.0 in `build/handoff-1.0/`, of release 2.0 in `build/handoff-2.0/` |
+| `make handoff-2.1` | the hand-off set of release 2.1 in `build/handoff-2.1/`, from the low-power levels |
 | `make picture`, `make picture-tile`, `make picture-compact` | the layout pictures in `doc/images/` |
+| `make picture-low-power` | the low-power top's picture in `doc/images/`, with its 42 new clock gates ringed |
 | `make ci` | the integration test that CI runs |
 
 ## After a layout change
