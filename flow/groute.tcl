@@ -81,6 +81,38 @@ if {[info exists ::env(SLVT_RECOVERY_SLACK)]} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$setup_options
 }
 
+# Setup repair can hang a gate straight on an input port while it buffers
+# the port's other loads. Such a port gets a buffer beside its pin again,
+# which takes every load of the port.
+if {[info exists ::env(PORT_BUFFER_REPAIR)]} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] && ![regexp {^BUF} [$master getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set name [regsub -all {[][]} [$bterm getName] _]
+    insert_buffer \
+      -net         [$net getName] \
+      -buffer_cell $::env(PORT_BUFFER_REPAIR) \
+      -buffer_name ${name}_port_buffer \
+      -net_name    ${name}_buffered \
+      -location    [list [expr {double([$box xCenter]) / $units}] [expr {double([$box yCenter]) / $units}]]
+    puts "Port buffer restored: [$bterm getName]"
+  }
+}
+
 # Hold repair otherwise takes setup slack down to zero. Where a stage sets
 # HOLD_SETUP_MARGIN it keeps that much, so that hold buffers stay off the
 # paths that bind setup.

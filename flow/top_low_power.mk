@@ -27,24 +27,28 @@ $(foreach stage,synth floorplan scan pdn pins place report stitch cts groute rou
   $(eval top_low_power.$(stage) := $(top_compact.$(stage))))
 
 # -----------------------------------------------------------------------------
-# Flavour recovery
-# -----------------------------------------------------------------------------
-
-# After setup repair on the global routes, SLVT cells whose paths have
-# 60 ps of slack go back to LVT.
-top_low_power.groute := $(top_compact.groute) \
-                        SLVT_RECOVERY_SLACK=60 \
-                        SETUP_REPAIR_OPTIONS=-skip_last_gasp
-
-# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 
 # The SRAM clock gates weigh a tap's arrival more than its distance, because
 # with the register gates in the tree the nearest taps left one SRAM 98 ps
-# ahead of the register mean.
+# ahead of the register mean. They aim 47 ps ahead, not 50, which keeps the
+# skew over registers and SRAM pins under 100 ps while the result word's
+# gated branches come out late. Setup repair leaves the tree as built here
+# and on the global routes (runs/low_power_closure.rst).
 top_low_power.cts := $(filter-out SRAM_ARRIVAL_WEIGHT=% SRAM_CLOCK_ADVANCE=%,$(top_compact.cts)) \
                      SRAM_ARRIVAL_WEIGHT=5 \
                      SRAM_CLOCK_ADVANCE=47 \
                      SETUP_REPAIR_OPTIONS=-skip_last_gasp
 
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+# After setup repair, SLVT cells whose paths have 60 ps of slack go back to
+# LVT. Setup repair had hung the take logic straight on rgb_ready, so a
+# port left without its buffer gets one again.
+top_low_power.groute := $(top_compact.groute) \
+                        SLVT_RECOVERY_SLACK=60 \
+                        SETUP_REPAIR_OPTIONS=-skip_last_gasp \
+                        PORT_BUFFER_REPAIR=BUFx12f_ASAP7_75t_L
