@@ -495,3 +495,78 @@ macro's registers, not from the clock pin, and sign-off's timing check
 holds every port of release 2.0 to them in both modes at both corners.
 The APB ports keep their 4 ns budget, against which their arcs of both
 releases are small.
+
+
+Release 2.1, the low-power derivative
+=====================================
+
+Release 2.1 is the engine of release 2.0 with clock gates on the top's data
+registers, for a chip whose power budget release 2.0 does not meet. It is
+a drop-in for 2.0: the macro and tile keep the names ``jdd_top`` and
+``jdd_tile``, and a chip uses one of the releases. ``make handoff-2.1``
+gathers its views, the same set as 2.0's, in ``build/handoff-2.1``, and its
+LEF and Liberty are committed in ``low_power/views``.
+
+What stays the same
+-------------------
+
+Outline, pin shapes, pin order and layers, supply straps and feed points
+are those of release 2.0, and sign-off's frozen check holds the layouts of
+both levels to the 2.0 layouts of the same level. The LEF of the top equals
+2.0's but for its header. Ports, port budgets, drivers and loads, clocks,
+modes, resets, the function and every cycle at a port are those of 2.0, as
+the Horley-JDD Interface gives them (Section "Release 2.1"). The scan
+chains, their count, order and lengths are unchanged, and every clock gate
+is transparent while ``scan_en`` is high.
+
+What changes
+------------
+
+The power on the locked workload at TT, counted as sign-off counts it
+(every tile at the figure of its own run), is given in the following table
+from the whole runs R-54 and R-53 of 2.0 and R-68 and R-65 of 2.1.
+
+=============================  ==============  ==============
+Figure                         Release 2.0     Release 2.1
+=============================  ==============  ==============
+Macro, SRAMs included          55.93 mW        51.54 mW
+Tile, each                     1.185 mW        1.175 mW
+=============================  ==============  ==============
+
+The SRAM figures in both rest on the kit's typical-only model, so the
+totals are estimates.
+
+Timing views against 2.0
+------------------------
+
+The ranges of the Liberty arcs of both releases, over every entry of each
+arc's table, are given in the following table in ps, as read from
+``compact/views`` and ``low_power/views``, in the terms of the table for
+2.0 above. ``make low-power-liberty-compare`` lists every change.
+
+================  ==========  ==================  ==================  ==================  ==================
+Pins              Arc         2.0, SS             2.1, SS             2.0, FF             2.1, FF
+================  ==========  ==================  ==================  ==================  ==================
+Quad in           setup       -126.0 to 34.7      -193.7 to -18.6     -105.6 to -24.9     -135.6 to -21.6
+Quad in           hold        77.4 to 271.1       129.2 to 280.9      90.2 to 177.9       95.3 to 189.5
+``quad_ready``    clock to Q  667.2 to 871.8      679.7 to 948.8      401.8 to 505.9      406.0 to 541.4
+``rgb_ready``     setup       -33.7 to 44.3       -13.9 to 66.6       -27.2 to 23.7       -21.1 to 31.8
+``rgb_ready``     hold        231.6 to 307.9      190.4 to 293.2      145.7 to 194.2      124.1 to 186.5
+RGB out           clock to Q  501.8 to 886.0      486.5 to 908.3      297.4 to 470.5      293.2 to 478.4
+Pass-through in   setup       -168.7 to 45.8      -197.1 to -0.9      -130.3 to -22.9     -141.3 to -41.2
+Pass-through in   hold        76.9 to 277.3       114.3 to 289.7      93.5 to 192.1       106.6 to 199.7
+Pass-through out  clock to Q  506.4 to 897.6      483.8 to 906.9      302.8 to 478.9      293.0 to 477.2
+``clk``           insertion   314.7 to 478.6      305.7 to 484.5      197.6 to 311.3      189.1 to 307.2
+================  ==========  ==================  ==================  ==================  ==================
+
+The arcs move because repair sized and placed the cells at the ports anew
+and the clock tree was built again with the gates in it. The largest
+rises are at the highest loads of the tables, far above the 5 fF that the
+port budgets give. 93 outputs have a lower load limit than in 2.0 (86 from
+184.3 to 92.2 fF, 7 from 368.6 to 184.3 fF) and 22 a higher one, because
+their last buffers changed size, and no output's limit lies under the 92.2
+fF that 2.0 already had at other outputs. The tile's arcs move by at most
+7 ps at SS and 3 ps at FF in delay, and by up to 42 ps in the setup and
+hold constraints of ``window_data``, whose input paths the flavour recovery
+changed; no tile arc was traced to its cells one by one. Sign-off's timing check holds every port of both levels
+to the budgets in both modes at both corners.

@@ -475,6 +475,18 @@ Next quad after the run enable is set again  Quad 0 of a tile                Qua
 ``quad_ready`` is a register output in both releases, and its arc from the
 register to the pin is unchanged.
 
+Release 2.1
+-----------
+
+Release 2.1, the low-power derivative, keeps every port, rule and cycle of
+this document as release 2.0 has them. Its clock gates sit behind the port
+registers, which stay as they are, and each gated register holds the value
+of release 2.0 on every edge on which it is read, so every port, including
+``rgb_data`` while ``rgb_valid`` is low, is meant to take the value of
+release 2.0 on each cycle. The locked testbench runs unchanged on it, and
+the read-rule assertions of the Horley-JDD Engine Specification, Section
+"Read rule", check the gated registers in every run of it on the RTL.
+
 Checks
 ======
 

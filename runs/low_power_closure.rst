@@ -152,7 +152,7 @@ is the weakest figure of the release.
 Port buffer
 ===========
 
-The first whole run of the kept top (R-67, first attempt) passed every
+The first whole run of the kept top (R-67) passed every
 check but one: ``electrical`` found ``rgb_ready`` meeting logic with no
 buffer between. Setup repair on the global routes had hung the OR gate of
 the streamer's take condition straight on the port net and buffered its
@@ -161,6 +161,41 @@ beside its pin again, after setup repair and ahead of hold repair
 (``PORT_BUFFER_REPAIR``, a BUFx12f). On the rebuilt top only ``rgb_ready``
 took one, and flat timing gave +30.9 ps setup at SS, +8.7 ps hold at FF
 and 99.9 ps of skew.
+
+Sign-off
+========
+
+The whole runs of both levels are given in the following table, each with
+the configuration of its level and ``--record``.
+
+=====  ======================  ===============================================  =========
+Run    Level                   Verdict                                          Time
+=====  ======================  ===============================================  =========
+R-65   ``jdd_tile_low_power``  SIGNOFF PASS, 29 checks                          10 min
+R-67   ``jdd_top_low_power``   SIGNOFF FAIL, 30 checks passed, electrical       58 min
+                               failed on ``rgb_ready``
+R-68   ``jdd_top_low_power``   SIGNOFF PASS, 31 checks                          59 min
+=====  ======================  ===============================================  =========
+
+The first run of the tile was stopped after 75 s, when its LVS check found
+the GDS older than the layout: the routed tile had been rebuilt without
+``make tile_low_power-gds``. The figures of the two passing runs are given
+in the following table against the whole runs of 2.0 (R-53, R-54).
+
+===============================  ==============  ==============
+Figure                           2.0             2.1
+===============================  ==============  ==============
+Tile setup SS / hold FF          +37.0 / +12.1   +35.6 / +12.0
+Tile power, workload at TT       1.1849 mW       1.1745 mW
+Top setup SS / hold FF           +24.2 / +9.2    +47.0 / +8.6
+Top power, SRAMs estimated       55.93 mW        51.54 mW
+Static IR, VDD / VSS             0.90% / 1.25%   0.74% / 0.81%
+===============================  ==============  ==============
+
+The power goal of at most 53.0 mW passes with 1.46 mW to spare. The tile
+figures are those of the tile's own run, which sign-off counts 16 times at
+the top. The own checks of both levels (``make low-power-checks``, 21
+checks) pass on the layouts of R-65 and R-68.
 
 Release 1.x and 2.0 unchanged
 =============================

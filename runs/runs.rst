@@ -91,6 +91,11 @@ R-60   top (1.0)     rebuilt views   n/a        n/a       n/a        n/a       n
 R-61   tile compact  release         +37.0      0         +12.1 FF   0         0      1,601 of 2,701        clean_rebuild_2
 R-62   top compact   release         +24.2      0         +9.2 FF    0         0      72,604 of 132,503     clean_rebuild_2
 R-63   top compact   load shares     n/a        n/a       n/a        n/a       n/a    n/a                   load_share
+R-64   top (2.1)     detailed route  +31.9      0         +8.7 FF    0         0      n/a                   low_power_closure
+R-65   tile (2.1)    sign-off        +35.6      0         +12.0 FF   0         0      1,600 of 2,701        low_power_closure
+R-66   top (2.1)     flat power      n/a        n/a       n/a        n/a       n/a    n/a                   low_power_power
+R-67   top (2.1)     sign-off        +47.5      0         +8.6 FF    0         0      n/a                   low_power_closure
+R-68   top (2.1)     sign-off        +47.0      0         +8.6 FF    0         0      72,576 of 132,503     low_power_closure
 =====  ============  ==============  =========  ========  =========  ========  =====  ====================  ===============
 
 The Area column is taken from two reports. At placement (R-01 to R-03,

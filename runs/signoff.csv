@@ -29,6 +29,21 @@ jdd_tile_compact,setup_slack_ns,0.036986
 jdd_tile_compact,synth_cells,8017
 jdd_tile_compact,timed_endpoints,7658
 jdd_tile_compact,wire_length_um,66815.1
+jdd_tile_low_power,bench_cycles_per_quad,20.771
+jdd_tile_low_power,bench_power_from_ns,152365
+jdd_tile_low_power,bench_power_to_ns,191497
+jdd_tile_low_power,cell_area_um2,1587.67
+jdd_tile_low_power,core_area_um2,2701.38
+jdd_tile_low_power,die_area_um2,2820.36
+jdd_tile_low_power,excepted_endpoints,0
+jdd_tile_low_power,exceptions,2
+jdd_tile_low_power,hold_slack_ns,0.011978
+jdd_tile_low_power,period_ns,0.889
+jdd_tile_low_power,power_mw,1.17449
+jdd_tile_low_power,setup_slack_ns,0.035591
+jdd_tile_low_power,synth_cells,8017
+jdd_tile_low_power,timed_endpoints,7658
+jdd_tile_low_power,wire_length_um,66831.1
 jdd_top,bench_cycles_per_quad,20.771
 jdd_top,bench_power_from_ns,152365
 jdd_top,bench_power_to_ns,191497
@@ -77,3 +92,19 @@ jdd_top_eco,setup_slack_ns,0.028477
 jdd_top_eco,synth_cells,23375
 jdd_top_eco,timed_endpoints,29673
 jdd_top_eco,wire_length_um,1.30773e+06
+jdd_top_low_power,bench_cycles_per_quad,20.771
+jdd_top_low_power,bench_power_from_ns,152365
+jdd_top_low_power,bench_power_to_ns,191497
+jdd_top_low_power,cell_area_um2,7497.27
+jdd_top_low_power,core_area_um2,83530.5
+jdd_top_low_power,die_area_um2,136464
+jdd_top_low_power,excepted_endpoints,326
+jdd_top_low_power,exceptions,13
+jdd_top_low_power,hold_slack_ns,0.008568
+jdd_top_low_power,max_delays_ns,0.889
+jdd_top_low_power,period_ns,0.889
+jdd_top_low_power,power_mw,51.5404
+jdd_top_low_power,setup_slack_ns,0.046961
+jdd_top_low_power,synth_cells,24298
+jdd_top_low_power,timed_endpoints,31293
+jdd_top_low_power,wire_length_um,1.14791e+06
