@@ -255,3 +255,87 @@ foreach line $gate_lines {
 }
 close $handle
 puts "Group results in $group_file"
+
+# -----------------------------------------------------------------------------
+# Gated branches
+# -----------------------------------------------------------------------------
+
+# GROUP_BRANCH_FILE, when set, takes each clock gate of the top with the
+# clock cells between it and its sinks, and the groups of the flops that it
+# clocks. The flops' clock wire share is given too, because it is part of
+# the branch's switching power and is already counted with the groups. The
+# toggle rates of the gate's clock input and output give the share of
+# edges on which it opened.
+set branch_file [setting GROUP_BRANCH_FILE none]
+if {$branch_file ne "none"} {
+  set branch_lines {}
+  foreach gate $gates {
+    set gate_name [plain [get_full_name $gate]]
+    if {[string first / $gate_name] >= 0} {
+      continue
+    }
+
+    # Toggle rates
+    set rates {}
+    foreach pin [get_pins -quiet -of_objects $gate] {
+      dict set rates [get_property [get_property $pin liberty_port] name] \
+        [lindex [get_property $pin activity] 0]
+    }
+    if {![dict exists $rates CLK] || ![dict exists $rates GCLK]} {
+      power_fail "clock gate $gate_name has no CLK or GCLK pin"
+    }
+
+    set branch [list $gate]
+    set flops 0
+    set memories 0
+    set wire 0.0
+    set branch_groups {}
+    set queue [get_pins -quiet -of_objects $gate -filter "direction==output"]
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+      set net [get_nets -quiet -of_objects [lindex $queue $index]]
+      if {$net eq ""} {
+        continue
+      }
+      foreach pin [get_pins -quiet -of_objects $net -filter "is_hierarchical==0 && direction==input"] {
+        set inst [get_cells -of_objects $pin]
+        set name [plain [get_full_name $inst]]
+        if {[get_property $inst is_memory]} {
+          incr memories
+        } elseif {[get_property $inst is_clock_gate]} {
+          power_fail "clock gate $gate_name drives clock gate $name"
+        } elseif {[get_property $inst is_sequential]} {
+          if {![get_property $pin is_register_clock]} {
+            power_fail "$gate_name drives $name on a pin that is not its clock"
+          }
+          set group [group_of $name]
+          dict incr branch_groups [expr {$group eq "" ? "none" : $group}]
+          set wire [expr {$wire + [clock_net_share $net]}]
+          incr flops
+        } else {
+          lappend branch $inst
+          lappend queue {*}[get_pins -quiet -of_objects $inst -filter "direction==output"]
+        }
+      }
+    }
+
+    set branch_power {0.0 0.0 0.0}
+    foreach inst $branch {
+      set branch_power [lmap sum $branch_power value [lrange [sta::instance_power $inst $scene] 0 2] \
+                          {expr {$sum + $value}}]
+    }
+    set group_counts [lmap {group count} $branch_groups {string cat $group : $count}]
+    lappend branch_lines [join [concat branch $gate_name [get_property $gate ref_name] \
+      [expr {[llength $group_counts] ? [join $group_counts ,] : "none"}] \
+      $flops $memories [expr {[llength $branch] - 1}] $branch_power $wire \
+      [dict get $rates CLK] [dict get $rates GCLK]] \t]
+  }
+
+  set handle [open $branch_file w]
+  puts $handle "# load_share_power branches: watts, TT, activity [file tail $::env(ACTIVITY_FILE)]"
+  puts $handle "# gate cell groups flops memories buffers internal switching leakage flop_wire clock_rate gated_rate"
+  foreach line $branch_lines {
+    puts $handle $line
+  }
+  close $handle
+  puts "Branches: [llength $branch_lines] clock gates of the top in $branch_file"
+}
