@@ -10,6 +10,143 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 integration notes in [doc/integration.rst](doc/integration.rst).
 
+The current release is 2.1, the low-power derivative of release 2.0. On
+the locked workload at TT it draws 51.54 mW as sign-off counts it (R-68)
+and 48.13 mW with every tile counted flat (R-66), against 55.93 mW and
+52.37 mW for release 2.0, in the same outline and with the same pins.
+Both of its levels are signed off (R-65, R-68); the clean rebuild of
+every release for it is still open.
+
+![Low-power top placement](doc/images/jdd_top_low_power.png)
+
+The picture shows the placement of the low-power top of release 2.1,
+drawn by `make picture-low-power` in the colours of the compact top's
+picture in the section on release 2.0, with the 42 clock gates that 2.1
+adds ringed in white.
+
+## Status
+
+Release 2.1 is the current release. It is the low-power derivative: the
+engine of release 2.0, cycle for cycle and in the same outline, pins and
+pin order, with 42 clock gates on 2,389 of the top's own flip-flops, for an
+integrator whose power budget release 2.0 does not meet. On the locked
+workload at TT it draws 51.54 mW as sign-off counts it (R-68), against
+55.93 mW for 2.0 (R-54) and a goal of at most 53.0 mW, and 48.13 mW with
+every tile counted flat (R-66), against 52.37 mW. The saving lies in the
+top's own logic, 11.88 to 7.77 mW: gated flip-flops -2.96 mW, their clock
+wires -0.89 mW, the gates and their buffers +0.10 mW
+([runs/low_power_power.rst](runs/low_power_power.rst)). The groups were
+chosen from the share of edges on which each one's 2.0 load condition is
+true, measured on the workload before the RTL changed
+([runs/load_share.rst](runs/load_share.rst), R-63). The RTL change is a
+patch on the compact RTL (`low_power/rtl.patch`) that make applies to a
+copy, and the specification's section on the derivative gives the gated
+groups, their enables and load shares, and the read rule.
+
+
+The layouts of release 2.1 are those of commit 986bab5, signed off in the
+whole runs R-65 and R-68 on the working build, whose records are
+[runs/low_power_closure.rst](runs/low_power_closure.rst) and
+[runs/low_power_power.rst](runs/low_power_power.rst). `make signoff` from
+clean clones covering every level of 1.x, 2.0 and 2.1 has not yet been
+run for this release (see Open).
+
+Release 2.0 against release 2.1 (2.0 from the clean rebuild R-52 to R-56,
+2.1 from R-64 to R-68):
+
+| Figure | Release 2.0 | Release 2.1 |
+|---|---|---|
+| Die and pins | 735.696 x 185.49 um, 136,464 um2 | the same, held by sign-off's frozen check |
+| Setup slack at SS, tile and top | +37.0 ps, +24.2 ps | +35.6 ps, +47.0 ps |
+| Hold slack at FF, tile and top | +12.1 ps, +9.2 ps | +12.0 ps, +8.6 ps |
+| Flat timing, setup SS / hold FF | +26.2 ps / +9.8 ps | +30.9 ps / +8.7 ps |
+| Skew at SS, registers / with the SRAM clock pins (limit 100 ps) | 35.0 ps / 84.9 ps | 53.8 ps / 99.9 ps |
+| Power, workload at TT, as sign-off counts (SRAMs estimated) | 55.93 mW | 51.54 mW |
+| Power, every tile flat (SRAMs estimated) | 52.37 mW | 48.13 mW |
+| Tile, own sign-off run | 1.1849 mW | 1.1745 mW |
+| Top's own logic, flat | 11.88 mW | 7.77 mW |
+| SLVT share, tile and top | 16.1%, 23.6% | 12.1%, 6.4% |
+| Static IR at the top, VDD / VSS | 0.90% / 1.25% | 0.74% / 0.81% |
+| Cells in synthesis, top | 25,505 | 24,298 |
+
+Verdicts of release 2.1:
+
+| Level | Run | Verdict |
+|---|---|---|
+| `jdd_tile_low_power` | R-65, whole run, working build | SIGNOFF PASS, 29 checks |
+| `jdd_top_low_power` | R-68, whole run, working build | SIGNOFF PASS, 31 checks, power goal met |
+| `jdd_top_low_power` | R-67, whole run before the port buffer fix | SIGNOFF FAIL: electrical, `rgb_ready` without a port buffer |
+| Own checks on both low-power levels | `make low-power-checks`, 21 checks, on the layouts of R-65 and R-68 | all pass |
+
+Closed in release 2.1:
+
+- The measurement before the RTL change: for each register group of the
+  top and tile (0, 0), the share of the workload's edges on which its 2.0
+  load condition or its readers' strobe is true, and its flip-flop and
+  clock wire power from the 2.0 layout (`make load-share`, R-63). It
+  estimated 3.96 mW over the whole run for the chosen groups; 3.75 mW net
+  was found (R-66).
+- The RTL: gates on the exact 2.0 load condition drive the result word by
+  copy and quarter (every quarter on every layer-4 slot edge), the output
+  FIFO entries, the packer's fill registers and the register file's
+  staging, control, tile count and response registers. Gates with a
+  narrower enable drive the broadcast slices, the weight hold word and the
+  return registers, under the read rule of the specification. The locked
+  bench passes on the low-power RTL and netlists with exactly two tile
+  periods of 10,635 cycles (20.771 cycles per quad), with coverage,
+  mutants and gate simulation in R-68.
+- The read-rule assertions, bound from outside the locked bench, compare
+  every gated register with a copy of its 2.0 logic on the edges on which
+  its readers sample it (`make read-rule`, the five locked runs), and six
+  copies with one gate enable delayed by an edge are each refused
+  (`make read-rule-broken`). Sign-off runs them as an extra bench.
+- Both levels signed off with the 2.0 floorplans, pins and outline, which
+  sign-off's frozen check holds at both levels, and every own check of the
+  compact levels passes on the low-power ones: floorplan and scan targets,
+  the proofs of the tile and of the stitched top against their RTL with
+  the inverted-gate case, scan shift and order on every chain, the reset
+  check, flat timing in both modes at both corners with the three path
+  groups positive, skew and SLVT share.
+- The flow: SLVT cells with 60 ps of slack go back to LVT after setup
+  repair on the global routes (both levels), and the top's SRAM clock
+  gates aim 47 ps ahead of the register mean with more weight on arrival
+  ([runs/low_power_closure.rst](runs/low_power_closure.rst), R-64). The
+  1.x and compact levels rebuild with equal DEF and netlists.
+- The power breakdown of 2.1 against 2.0 by part, class, flavour and tile
+  (`make low-power-power`, `make power-compare-low-power`, R-66), the
+  Liberty comparison with 2.0 at SS and FF (`make
+  low-power-liberty-compare`), the hand-off set (`make handoff-2.1`), the
+  committed views in `low_power/views`, and the integration notes on what
+  changes for the chip.
+- The design review of the derivative (L1 to L5) with the test or run
+  that covers each, in [doc/design_review.rst](doc/design_review.rst).
+
+Open in release 2.1:
+
+- `make signoff` from clean clones covering 1.x, 2.0 and 2.1, and the
+  release runs of 2.1's levels, have not been run for this release. The
+  2.1 figures above come from the working build.
+- The skew over the registers and SRAM clock pins is 99.9 ps against a
+  limit of 100 ps. The result word's 16 gated branches come out 10 to
+  37 ps after the register mean on the routed top, although the tree
+  balanced them right after it was built. Three ways of hanging the gates
+  anew cost setup or skew elsewhere and were dropped (R-64).
+- The read-rule assertions run in the RTL runs alone: sign-off takes no
+  bind in the main bench's files, so they run in its extra bench, which
+  counts for coverage and mutants but not at a release, and in
+  `make read-rule`. Gate-level runs don't check them.
+- 93 outputs of the top have a lower load limit in the Liberty view than in
+  2.0, none under the 92.2 fF that 2.0 already had, against the 5 fF of the
+  port budgets.
+- The reserves were not needed and stay unused: `rgb_data` and `taken_data`
+  (port registers, kept so that every port keeps its 2.0 value), the
+  result path's stages 6 to 9, the tiles' clock tree.
+- Mutant 100 of the mutants check (the register file's `accept` inverted
+  in the logic of `command_address`) survives within the bar of R-68;
+  the open items of release 2.0 below also hold for 2.1.
+
+### Release 2.0
+
 ![Compact top placement](doc/images/jdd_top_compact.png)
 
 The picture shows the placement of the compact top of release 2.0 (run
@@ -23,9 +160,7 @@ repeaters yellow and its stages cyan, the packer and streamer magenta, and
 the shuffle, reduction and requantizer outside the channels red. The
 released top and the tiles are drawn in `doc/images/`.
 
-## Status
-
-Release 2.0 is the current release. It is the compact derivative: the
+Release 2.0 stays buildable and signed off. It is the compact derivative: the
 engine of release 1.1, cycle for cycle, in a die a quarter smaller
 (735.696 x 185.49 um, 136,464 um2 against 183,370 um2), for an integrator
 whose area budget release 1.x does not meet. Release 1.x spent its area on
@@ -257,6 +392,29 @@ Open:
 
 ## Targets
 
+The targets of release 2.1 were measured on the low-power tile's whole run
+R-65, the low-power top's whole run R-68 and the own checks on their
+layouts (`make low-power-checks`).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, OCV | 889 ps | tile +35.6 ps, top +47.0 ps setup slack | R-65, R-68 |
+| Hold at FF | 0 ps | tile +12.0 ps, top +8.6 ps | R-65, R-68 |
+| Flat timing across both levels | positive | setup +30.9 ps (SS), hold +8.7 ps (FF) | `make low-power-timing-flat` |
+| Throughput | at most 22 cycles per quad, exactly 2 tile periods of 10,635 cycles | 20.771 | workload run, R-68 |
+| Skew in the core domain, flat | 100 ps | 53.8 ps (SS), 30.0 ps (FF) over 35,957 flip-flops; 99.9 ps with the SRAMs | `make low-power-timing-flat` |
+| Path group shuffle to tile | positive | +66.2 ps setup (SS), +58.7 ps hold (FF) | `make low-power-timing-flat` |
+| Path group tile to reduction | positive | +67.7 ps setup (SS), +41.1 ps hold (FF) | `make low-power-timing-flat` |
+| Path group pass-through | positive | +88.2 ps setup (SS), +27.2 ps hold (FF) | `make low-power-timing-flat` |
+| SLVT share | 28% of cells | tile 12.1%, top 6.4% | `make low-power-timing-targets` |
+| Tile utilization | 57 to 62% | 59.2% routed | `make low-power-check-tile-final` |
+| Channels between tiles | at most 10 um | 8.208 um | `make low-power-check-top-floorplan` |
+| Outline and pins | those of release 2.0 | equal | frozen checks of R-65 and R-68 |
+| Static IR, top share | 2% | 0.74% VDD, 0.81% VSS | R-68 |
+| Power, workload at TT | at most 53.0 mW | 51.54 mW, SRAMs estimated | R-68 goals |
+| Cells, tile | estimate 25,000 | 8,017 | R-65 |
+| Cells, top | estimate 20,000 | 24,298 | R-68 |
+
 The targets of release 2.0 were measured on the clean rebuild: the compact
 tile's whole run R-53, the compact top's whole run R-54 and its own checks
 R-52 (`make compact-checks`), which gave the figures of R-47, R-48 and the
@@ -324,7 +482,8 @@ check of the stitched tiles and tops and of the routed tiles, and the
 proofs that the stitched netlists of the tiles and of the tops equal their
 RTL, with each top's copy holding one inverted gate, which the proof must
 refuse. From a clean clone with an empty build folder, `bash .ci/run`
-took 10 min 10 s at commit 0a4ffc3 and ended with every step passing. The
+took 19 min 55 s at commit 986bab5, while a whole sign-off run shared the
+machine, and ended with every step passing. The
 1.x flows, coverage, mutants and whole sign-off runs are not in CI;
 `make signoff` runs them.
 
