@@ -481,9 +481,9 @@ table.
        design from outside the locked bench compare each gated register
        with a copy of its 2.0 logic on those edges.
      - ``make read-rule`` (the five locked runs with the assertions) and
-       ``make read-rule-broken`` (copies with one gate enable delayed by
-       one edge, each refused by the assertions), and the locked workload
-       run.
+       ``make read-rule-broken`` (six copies with one gate enable delayed
+       by one edge, each refused by the assertions), the extra bench of the
+       low-power top's sign-off (R-68), and the locked workload run.
    * - L2
      - In layer 4 the result word takes 40 bits on each of three slot
        edges, in 10-bit fields that cross the quarters, and clears bits
@@ -494,9 +494,9 @@ table.
        lane_slot == q)``, so every quarter loads on every layer-4 slot
        edge: 33.7% of the active window's edges against 25% per quarter
        in layers 1 to 3.
-     - The locked workload and edge runs, bit-exact against the model,
-       the read-rule assertion on the result word, and the load-share
-       record (R-63).
+     - The locked workload and edge runs, bit-exact against the model, on
+       the low-power RTL and netlists (R-68), the read-rule assertion on the
+       result word, and the load-share record (R-63).
    * - L3
      - At 1.8 uW per register the plan's groups give 3.90 mW against 3.93
        mW asked, before the gates, the layer-4 correction and the enable
@@ -506,7 +506,9 @@ table.
        the 2.0 layout's power, with reserves named, and the target stays
        at 53.0 mW.
      - The load-share and group power table (R-63), and the power
-       breakdown of 2.1 against 2.0.
+       breakdown of 2.1 against 2.0 (R-66): 3.75 mW net from the gated
+       groups against 3.96 mW estimated, 51.54 mW in sign-off's count
+       (R-68).
    * - L4
      - Moving layer 1's channels to groups 2 and 3 idles tile (0, 0),
        whose figure sign-off counts 16 times, and lowers the count with no
@@ -516,8 +518,9 @@ table.
        unchanged. The flat breakdown with all 16 tiles must show the
        saving as well as sign-off's count.
      - The equivalence of the low-power tile with its RTL, which is the
-       compact tile's, and the flat power breakdown of 2.1 against 2.0,
-       tile by tile.
+       compact tile's (``make low-power-equivalence-tile``), and the flat
+       power breakdown of 2.1 against 2.0 tile by tile (R-66): every tile
+       falls by 0.8 to 1.0%, and the top's logic by 4.11 mW.
    * - L5
      - A share of value changes misses loads of an equal value (zeros
        after ReLU, the empty channels of layer 1), so a gate sized from it
