@@ -96,6 +96,14 @@ R-65   tile (2.1)    sign-off        +35.6      0         +12.0 FF   0         0
 R-66   top (2.1)     flat power      n/a        n/a       n/a        n/a       n/a    n/a                   low_power_power
 R-67   top (2.1)     sign-off        +47.5      0         +8.6 FF    0         0      n/a                   low_power_closure
 R-68   top (2.1)     sign-off        +47.0      0         +8.6 FF    0         0      72,576 of 132,503     low_power_closure
+R-69   top compact   own checks      +26.2      n/a       +9.8 FF    n/a       n/a    n/a                   clean_rebuild_3
+R-70   tile compact  sign-off        +37.0      0         +12.1 FF   0         0      1,601 of 2,701        clean_rebuild_3
+R-71   top compact   sign-off        +24.2      0         +9.2 FF    0         0      72,604 of 132,503     clean_rebuild_3
+R-72   top (2.1)     own checks      +30.9      n/a       +8.7 FF    n/a       n/a    n/a                   clean_rebuild_3
+R-73   tile (2.1)    sign-off        +35.6      0         +12.0 FF   0         0      1,600 of 2,701        clean_rebuild_3
+R-74   top (2.1)     sign-off        n/a        n/a       n/a        n/a       n/a    n/a                   clean_rebuild_3
+R-75   tile (2.1)    release         +35.6      0         +12.0 FF   0         0      1,600 of 2,701        clean_rebuild_3
+R-76   top (2.1)     sign-off        +47.0      0         +8.6 FF    0         0      72,576 of 132,503     clean_rebuild_3
 =====  ============  ==============  =========  ========  =========  ========  =====  ====================  ===============
 
 The Area column is taken from two reports. At placement (R-01 to R-03,

@@ -14,8 +14,8 @@ The current release is 2.1, the low-power derivative of release 2.0. On
 the locked workload at TT it draws 51.54 mW as sign-off counts it (R-68)
 and 48.13 mW with every tile counted flat (R-66), against 55.93 mW and
 52.37 mW for release 2.0, in the same outline and with the same pins.
-Both of its levels are signed off (R-65, R-68); the clean rebuild of
-every release for it is still open.
+Both of its levels are signed off (R-65, R-68), and again from a clean
+clone (R-73, R-76); the clean rebuild of release 1.x is still to run.
 
 ![Low-power top placement](doc/images/jdd_top_low_power.png)
 
@@ -43,13 +43,13 @@ patch on the compact RTL (`low_power/rtl.patch`) that make applies to a
 copy, and the specification's section on the derivative gives the gated
 groups, their enables and load shares, and the read rule.
 
-
 The layouts of release 2.1 are those of commit 986bab5, signed off in the
 whole runs R-65 and R-68 on the working build, whose records are
 [runs/low_power_closure.rst](runs/low_power_closure.rst) and
-[runs/low_power_power.rst](runs/low_power_power.rst). `make signoff` from
-clean clones covering every level of 1.x, 2.0 and 2.1 has not yet been
-run for this release (see Open).
+[runs/low_power_power.rst](runs/low_power_power.rst). The parts of
+`make signoff` for 2.0 and 2.1, run from clean clones of commit c88cbd6,
+rebuilt the same layouts and signed them off again (R-69 to R-76); its
+part for 1.x is still to run (see Open).
 
 Release 2.0 against release 2.1 (2.0 from the clean rebuild R-52 to R-56,
 2.1 from R-64 to R-68):
@@ -77,6 +77,8 @@ Verdicts of release 2.1:
 | `jdd_top_low_power` | R-68, whole run, working build | SIGNOFF PASS, 31 checks, power goal met |
 | `jdd_top_low_power` | R-67, whole run before the port buffer fix | SIGNOFF FAIL: electrical, `rgb_ready` without a port buffer |
 | Own checks on both low-power levels | `make low-power-checks`, 21 checks, on the layouts of R-65 and R-68 | all pass |
+| Both low-power levels, clean clone of c88cbd6 | R-72 own checks, R-73 tile whole run, R-75 tile release run, R-76 top whole run | 21 of 21 pass; SIGNOFF PASS, 29 and 30 checks; SIGNOFF PASS, 31 checks, 51.54 mW |
+| Both compact levels, clean clone of c88cbd6 | R-69 own checks, R-70 and R-71 whole runs | 19 of 19 pass; SIGNOFF PASS, 28 and 30 checks |
 
 Closed in release 2.1:
 
@@ -123,9 +125,11 @@ Closed in release 2.1:
 
 Open in release 2.1:
 
-- `make signoff` from clean clones covering 1.x, 2.0 and 2.1, and the
-  release runs of 2.1's levels, have not been run for this release. The
-  2.1 figures above come from the working build.
+- `make signoff` from clean clones of commit c88cbd6 has run its parts for
+  2.0 and 2.1 ([runs/clean_rebuild_3.rst](runs/clean_rebuild_3.rst)): the
+  DEF, netlists and views of both releases equal the working build's by
+  MD5, and 2.0's equal those of R-52 to R-62. Its part for 1.x and the
+  low-power top's release run have not been run from that commit.
 - The skew over the registers and SRAM clock pins is 99.9 ps against a
   limit of 100 ps. The result word's 16 gated branches come out 10 to
   37 ps after the register mean on the routed top, although the tree
