@@ -72,11 +72,13 @@ clean-top:
 
 # A stamp holds a hash of a stage's input files and settings. It is rewritten
 # only when that hash changes, so a stage is redone when the content of its
-# inputs changes, whatever their dates.
+# inputs changes, whatever their dates. The new hash goes to a file of the
+# shell's own, since make runs of parallel CI steps can check one stamp at
+# the same time, and the rename leaves the stamp whole for either of them.
 define stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(call quoted,$(1))'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@ changed"; fi
+	@mkdir -p $(@D); new=$@.new.$$$$; \
+	{ sha256sum $(filter-out FORCE,$^); echo '$(call quoted,$(1))'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$@ changed"; fi
 endef
 
 # quoted TEXT: text for a single-quoted shell word

@@ -24,10 +24,10 @@ order_blocks.top  := jdd_tile=$(TILE_ORDER)
 # The databases are read as they stand, because their own rules can start
 # layout stages. Their content is hashed into the stamp instead.
 $(SCAN_ORDER_DIR)/%.stamp: $(SCAN_ORDER_TCL) flow/checks.tcl FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(BUILD)/$*/$(SCAN_ORDER_STAGE).odb $(filter-out FORCE,$^); \
-	   echo '$(PNR_VERSION) $(SCAN_ORDER_STAGE) $(order_blocks.$*)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@mkdir -p $(@D); new=$@.new.$$$$; \
+	{ sha256sum $(BUILD)/$*/$(SCAN_ORDER_STAGE).odb $(filter-out FORCE,$^); \
+	  echo '$(PNR_VERSION) $(SCAN_ORDER_STAGE) $(order_blocks.$*)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 $(SCAN_ORDER_DIR)/%.order: $(SCAN_ORDER_DIR)/%.stamp $$(foreach block,$$(order_blocks.$$*),$$(lastword $$(subst =, ,$$(block))))
 	@echo "$* scan order from $(SCAN_ORDER_STAGE).odb"
