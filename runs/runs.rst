@@ -104,6 +104,14 @@ R-73   tile (2.1)    sign-off        +35.6      0         +12.0 FF   0         0
 R-74   top (2.1)     sign-off        n/a        n/a       n/a        n/a       n/a    n/a                   clean_rebuild_3
 R-75   tile (2.1)    release         +35.6      0         +12.0 FF   0         0      1,600 of 2,701        clean_rebuild_3
 R-76   top (2.1)     sign-off        +47.0      0         +8.6 FF    0         0      72,576 of 132,503     clean_rebuild_3
+R-77   top (2.1)     release         +47.0      0         +8.6 FF    0         0      72,576 of 132,503     clean_rebuild_3
+R-78   top (1.1)     own checks      +23.3      n/a       +9.9 FF    n/a       n/a    n/a                   clean_rebuild_3
+R-79   tile          sign-off        +13.4      0         +11.4 FF   0         0      1,613 of 2,701        clean_rebuild_3
+R-80   top (1.1)     sign-off        n/a        n/a       n/a        n/a       n/a    n/a                   clean_rebuild_3
+R-81   top (1.1)     own checks      +23.3      n/a       +9.9 FF    n/a       n/a    n/a                   clean_rebuild_3
+R-82   tile          sign-off        +13.4      0         +11.4 FF   0         0      1,613 of 2,701        clean_rebuild_3
+R-83   top (1.1)     sign-off        +28.5      0         +9.7 FF    n/a       0      72,911 of 178,774     clean_rebuild_3
+R-84   top (1.0)     rebuilt views   n/a        n/a       n/a        n/a       n/a    n/a                   clean_rebuild_3
 =====  ============  ==============  =========  ========  =========  ========  =====  ====================  ===============
 
 The Area column is taken from two reports. At placement (R-01 to R-03,

@@ -14,8 +14,9 @@ The current release is 2.1, the low-power derivative of release 2.0. On
 the locked workload at TT it draws 51.54 mW as sign-off counts it (R-68)
 and 48.13 mW with every tile counted flat (R-66), against 55.93 mW and
 52.37 mW for release 2.0, in the same outline and with the same pins.
-Both of its levels are signed off (R-65, R-68), and again from a clean
-clone (R-73, R-76); the clean rebuild of release 1.x is still to run.
+Both of its levels are signed off (R-65, R-68), and again from clean
+clones of one commit (R-73, R-76, R-77), from which every level of
+releases 1.x, 2.0 and 2.1 was rebuilt and signed off (R-69 to R-84).
 
 ![Low-power top placement](doc/images/jdd_top_low_power.png)
 
@@ -46,10 +47,11 @@ groups, their enables and load shares, and the read rule.
 The layouts of release 2.1 are those of commit 986bab5, signed off in the
 whole runs R-65 and R-68 on the working build, whose records are
 [runs/low_power_closure.rst](runs/low_power_closure.rst) and
-[runs/low_power_power.rst](runs/low_power_power.rst). The parts of
-`make signoff` for 2.0 and 2.1, run from clean clones of commit c88cbd6,
-rebuilt the same layouts and signed them off again (R-69 to R-76); its
-part for 1.x is still to run (see Open).
+[runs/low_power_power.rst](runs/low_power_power.rst). `make signoff`,
+run as its parts by release from clean clones of commit c88cbd6, rebuilt
+the layouts of every release with equal MD5 sums and signed every level
+off again, followed by the release runs of 2.1 (R-69 to R-84,
+[runs/clean_rebuild_3.rst](runs/clean_rebuild_3.rst)).
 
 Release 2.0 against release 2.1 (2.0 from the clean rebuild R-52 to R-56,
 2.1 from R-64 to R-68):
@@ -77,8 +79,9 @@ Verdicts of release 2.1:
 | `jdd_top_low_power` | R-68, whole run, working build | SIGNOFF PASS, 31 checks, power goal met |
 | `jdd_top_low_power` | R-67, whole run before the port buffer fix | SIGNOFF FAIL: electrical, `rgb_ready` without a port buffer |
 | Own checks on both low-power levels | `make low-power-checks`, 21 checks, on the layouts of R-65 and R-68 | all pass |
-| Both low-power levels, clean clone of c88cbd6 | R-72 own checks, R-73 tile whole run, R-75 tile release run, R-76 top whole run | 21 of 21 pass; SIGNOFF PASS, 29 and 30 checks; SIGNOFF PASS, 31 checks, 51.54 mW |
+| Both low-power levels, clean clone of c88cbd6 | R-72 own checks, R-73 tile whole run, R-75 tile release run, R-76 top whole run, R-77 top release run | 21 of 21 pass; SIGNOFF PASS, 29 and 30 checks; SIGNOFF PASS, 31 and 32 checks, 51.54 mW |
 | Both compact levels, clean clone of c88cbd6 | R-69 own checks, R-70 and R-71 whole runs | 19 of 19 pass; SIGNOFF PASS, 28 and 30 checks |
+| Release 1.x, clean clone of c88cbd6 | R-81 own checks, R-82 tile whole run, R-83 1.1 top whole run, R-84 1.0 `--only rebuilt` | 20 of 20 pass; SIGNOFF PASS, 28 and 31 checks; PASS |
 
 Closed in release 2.1:
 
@@ -122,14 +125,16 @@ Closed in release 2.1:
   changes for the chip.
 - The design review of the derivative (L1 to L5) with the test or run
   that covers each, in [doc/design_review.rst](doc/design_review.rst).
+- `make signoff` from clean clones of commit c88cbd6, run as its parts by
+  release, then the release runs of both low-power levels
+  ([runs/clean_rebuild_3.rst](runs/clean_rebuild_3.rst), R-69 to R-84):
+  every level passes, the DEF, netlists and views of 1.x and 2.0 equal
+  those of R-52 to R-62 by MD5, and those of 2.1 the working build's. The
+  first run of the 1.x part was cut off when its machine was shut down,
+  and the part was run again from the start on the replacement machine.
 
 Open in release 2.1:
 
-- `make signoff` from clean clones of commit c88cbd6 has run its parts for
-  2.0 and 2.1 ([runs/clean_rebuild_3.rst](runs/clean_rebuild_3.rst)): the
-  DEF, netlists and views of both releases equal the working build's by
-  MD5, and 2.0's equal those of R-52 to R-62. Its part for 1.x and the
-  low-power top's release run have not been run from that commit.
 - The skew over the registers and SRAM clock pins is 99.9 ps against a
   limit of 100 ps. The result word's 16 gated branches come out 10 to
   37 ps after the register mean on the routed top, although the tree
@@ -299,6 +304,8 @@ Verdicts of release 1.1:
 | `jdd_tile` and `jdd_top` of 1.1, clean clone | R-34 and R-35, whole runs of `make signoff` | SIGNOFF PASS, 28 and 31 checks |
 | `jdd_tile` and `jdd_top` of 1.1, clean clone of 234190c | R-58 and R-59, whole runs of `make signoff`'s 1.x half | SIGNOFF PASS, 28 and 31 checks, figures as R-21 and R-31 |
 | `jdd_top` of 1.0, clean clone of 234190c | R-60, `--only rebuilt` | PASS |
+| `jdd_tile` and `jdd_top` of 1.1, clean clone of c88cbd6 | R-82 and R-83, whole runs of `make signoff-released` | SIGNOFF PASS, 28 and 31 checks, figures as R-21 and R-31 |
+| `jdd_top` of 1.0, clean clone of c88cbd6 | R-84, `--only rebuilt` | PASS |
 | `jdd_top` of 1.1, earlier ECO R-26 | R-27, whole run | SIGNOFF FAIL: routing, 1 corner-spacing fault on M2 at a rerouted net |
 | `jdd_top` of 1.0 | committed views against the rebuild (`--only rebuilt`) | PASS |
 | Own checks on the 1.1 top | `make signoff-checks-eco`, 20 checks | all pass |
@@ -485,9 +492,13 @@ these it runs `signoff run --early` on the stitched layouts, the floorplan
 check of the stitched tiles and tops and of the routed tiles, and the
 proofs that the stitched netlists of the tiles and of the tops equal their
 RTL, with each top's copy holding one inverted gate, which the proof must
-refuse. From a clean clone with an empty build folder, `bash .ci/run`
-took 19 min 55 s at commit 986bab5, while a whole sign-off run shared the
-machine, and ended with every step passing. The
+refuse. From a clean clone with an empty build folder and an empty home folder,
+`bash .ci/run` took 17 min 16 s at commit c4636bf on the first machine,
+and 39 min 7 s on the replacement machine while the 1.x part of the clean
+rebuild ran its own checks and tile sign-off, and ended with every step
+passing both times. Its parallel steps share the tiles' stamps, so each
+stamp is written to a file named for the writing shell and moved into
+place, which lets two steps check one stamp at once. The
 1.x flows, coverage, mutants and whole sign-off runs are not in CI;
 `make signoff` runs them.
 
@@ -508,12 +519,15 @@ The project needs these tools on the machine:
 `make tile` builds the tile to GDS, `make tile-abstract` writes its views
 for the top, `make top-gds` builds the top and `make top-views` writes its
 LEF and Liberty. `make views` rebuilds the committed views in `views/`.
-`make signoff` does all of that for both releases and then runs the own
+`make signoff` does all of that for every release and then runs the own
 checks and one whole, recorded sign-off run a level (tile, 1.1 top, compact
-tile, compact top); `make signoff-release` follows it with the release
-runs. `make signoff-released` and `make signoff-compact` are its 1.x and
-2.0 halves. `make handoff` collects the hand-off set of 1.1 in `build/handoff/`
-and `make handoff-2.0` that of 2.0 in `build/handoff-2.0/`.
+tile, compact top, low-power tile, low-power top) and the 1.0 top's
+`--only rebuilt` run; `make signoff-release` follows it with the release
+runs. `make signoff-released`, `make signoff-compact` and `make
+signoff-low-power` are its parts for 1.x, 2.0 and 2.1, which may run side
+by side from clones of their own. `make handoff` collects the hand-off set
+of 1.1 in `build/handoff/`, `make handoff-2.0` that of 2.0 in
+`build/handoff-2.0/` and `make handoff-2.1` that of 2.1.
 Each stage saves its database under `build/<level>/` and is redone when its
 inputs' content changes. [DEVELOPERS.md](DEVELOPERS.md) says how to set up
 the build folder and what follows a layout change. `make ci` is the
@@ -525,6 +539,14 @@ same stages from their own settings (`flow/tile_compact.mk`,
 RTL, `make tile_compact-gds` and `make top_compact-gds` build both levels,
 `make compact-views-update` refreshes `compact/views/`, `make
 compact-checks` runs the own checks and `make band-count` the wire count.
+
+Release 2.1 builds `tile_low_power` and `top_low_power` in the same way:
+`make low-power-source` applies `low_power/rtl.patch` to a copy of the
+compact RTL, `make tile_low_power-gds` and `make top_low_power-gds` build
+both levels, `make low-power-views-update` refreshes `low_power/views/`,
+`make low-power-checks` runs the own checks, `make load-share` the load
+shares of the 2.0 groups, `make read-rule` the read-rule assertions and
+`make low-power-power` the power breakdown.
 
 Release 1.1 adds the ECO stages of the following table, which start from
 the released routed top and leave its build as it is.
