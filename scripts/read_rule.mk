@@ -27,6 +27,13 @@ READ_RULE_PERIOD   := $(shell $(call read_rule_design,print(design["clocks"][0][
 
 READ_RULE_SRAM     := $(READ_RULE_DIR)/models/fakeram_256x128.v
 
+# Mode-shift runs: a tile that finishes and drains in mode shift, then mode
+# func, both resets and a tile compared in full, on a bench of their own
+# beside the locked one. Each run is KINDS:SEED, one mode shift per kind.
+READ_RULE_SHIFT_BENCH := tests/low_power/read_rule_shift_tb.sv
+READ_RULE_SHIFT_DATA  := $(addprefix tests/cases/workload/,quads.hex rgb.hex weights.hex black_level.hex)
+READ_RULE_SHIFT_RUNS  := random:1 still:2 stalled:3 stalled,random:4
+
 .PHONY: read-rule read-rule-broken
 
 # -----------------------------------------------------------------------------
@@ -52,6 +59,10 @@ $(READ_RULE_DIR)/cases/%/patched: $(ECO_INPUTS) $(READ_RULE_PATCHES) $(READ_RULE
 # read_rule_sources FOLDER: the bench with its models, the check and a copy
 read_rule_sources = $(ECO_BENCH_ICG) $(READ_RULE_SRAM) $(addprefix $(1)/,$(READ_RULE_RTL) $(READ_RULE_BENCH)) $(READ_RULE_CHECK)
 
+# read_rule_shift_sources: the models, the copy, the mode-shift bench and the check
+read_rule_shift_sources = $(ECO_BENCH_ICG) $(READ_RULE_SRAM) $(addprefix $(READ_RULE_COPY)/,$(READ_RULE_RTL)) \
+                          $(READ_RULE_SHIFT_BENCH) $(READ_RULE_CHECK)
+
 read_rule_inputs  = test -n '$(READ_RULE_RTL)' && test -n '$(READ_RULE_BENCH)' || \
                       { echo 'read rule: no RTL or bench file in $(READ_RULE_DESIGN)'; exit 1; }
 
@@ -69,8 +80,18 @@ read_rule_started   = for register in $(READ_RULE_REGISTERS); do \
                           { echo "  $$register was never compared in $(1)"; started=0; }; \
                       done
 
-# Every run of the bench list, each passing with no read rule message
-read-rule: $(READ_RULE_COPY)/patched $(READ_RULE_SRAM) $(READ_RULE_CHECK)
+# In a mode-shift run, every check must compare again after the last mode
+# shift, which shows that it armed again after the reset that followed.
+read_rule_rearmed   = line=$$(grep -n '^SHIFT BENCH mode func from' $(1) | tail -n 1 | cut -d: -f1); \
+                      if test -z "$$line"; then echo "  no return to mode func in $(1)"; started=0; \
+                      else for register in $(READ_RULE_REGISTERS); do \
+                        tail -n +$$line $(1) | grep -q "^read rule check started: $$register " || \
+                          { echo "  $$register was never compared after the last mode shift in $(1)"; started=0; }; \
+                      done; fi
+
+# Every run of the bench list, then every mode-shift run, each passing with
+# no read rule message
+read-rule: $(READ_RULE_COPY)/patched $(READ_RULE_SRAM) $(READ_RULE_CHECK) $(READ_RULE_SHIFT_BENCH) $(READ_RULE_SHIFT_DATA)
 	@$(read_rule_inputs)
 	@failed=0; index=0; \
 	while IFS= read -r plusargs; do \
@@ -83,8 +104,20 @@ read-rule: $(READ_RULE_COPY)/patched $(READ_RULE_SRAM) $(READ_RULE_CHECK)
 	  if ! $(call bench_passed,$$log) || grep -q 'read rule: ' $$log || test $$started -eq 0; then failed=1; fi; \
 	done < <($(call read_rule_design,print("\n".join(design["bench"]["plusargs"])))); \
 	test $$index -ne 0 || { echo 'read rule: no run in $(READ_RULE_DESIGN)'; exit 1; }; \
+	shifts=0; \
+	for run in $(READ_RULE_SHIFT_RUNS); do \
+	  shifts=$$((shifts + 1)); \
+	  log=$(READ_RULE_DIR)/shift$$shifts.log; \
+	  plusargs="+shifts=$${run%:*} +seed=$${run##*:}"; \
+	  echo "mode-shift run $$shifts: $$plusargs"; \
+	  $(call read_rule_shift_sim,$$log,$(read_rule_shift_sources),$$plusargs +period_ns=$(READ_RULE_PERIOD)); \
+	  grep -h -e '^BENCH' -e 'read rule: ' $$log | head -n 5 | sed 's/^/  /' || true; \
+	  started=1; $(call read_rule_rearmed,$$log); \
+	  if ! $(call bench_passed,$$log) || grep -q 'read rule: ' $$log || test $$started -eq 0; then failed=1; fi; \
+	done; \
+	test $$shifts -ne 0 || { echo 'read rule: no mode-shift run'; exit 1; }; \
 	test $$failed -eq 0 || { echo 'read rule: FAIL'; exit 1; }; \
-	echo "read rule: PASS, $$index runs"
+	echo "read rule: PASS, $$index runs and $$shifts mode-shift runs"
 
 # Each case names its run and the start of the message it must end with in
 # its header, which patch skips:
