@@ -9,20 +9,27 @@
 // nonblocking updates. The checkers are bound by module name, so a netlist
 // without these modules runs without them.
 //
-// A checker prints one line at the first read it compares, so that a run
-// shows which checks took part. The lines come before the bench's verdict,
-// which must stay the last line of a run.
+// The checks judge mode func from a core reset on. In mode shift every
+// gate is open, so a gated register loads on every edge, and what the shift
+// leaves stands until the next core reset, as at power-up.
+//
+// A checker prints one line at the first read it compares after each
+// arming, so that a run shows which checks took part. The lines come before
+// the bench's verdict, which must stay the last line of a run.
 
 // =============================================================================
 // Arming
 // =============================================================================
 
-// The power-up state is not judged. reset_seen rises after the first edge
-// that finds core_reset high, and armed after the first edge that then finds
-// it low.
+// Neither the power-up state nor mode shift and the state that it leaves is
+// judged. reset_seen rises after the first edge that finds core_reset high
+// and scan_en low, and armed after the first edge that then finds both low.
+// An edge that finds scan_en high clears both, and neither is high on it, so
+// after mode shift the checks wait for the next core reset.
 module read_rule_arming (
   input  logic clk,
   input  logic core_reset,
+  input  logic scan_en,
   output logic reset_seen,
   output logic armed
 );
@@ -31,15 +38,18 @@ module read_rule_arming (
   logic released = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (scan_en) begin
+      seen     <= 1'b0;
+      released <= 1'b0;
+    end else if (core_reset) begin
       seen <= 1'b1;
     end else if (seen) begin
       released <= 1'b1;
     end
   end
 
-  assign reset_seen = seen;
-  assign armed      = released;
+  assign reset_seen = seen & ~scan_en;
+  assign armed      = released & ~scan_en;
 
 endmodule
 
@@ -50,6 +60,7 @@ endmodule
 module read_rule_window_shuffle (
   input  logic         clk,
   input  logic         core_reset,
+  input  logic         scan_en,
   input  logic [255:0] weight_data,
   input  logic [383:0] column_word,
   input  logic         gear_valid,
@@ -67,6 +78,7 @@ module read_rule_window_shuffle (
   read_rule_arming u_arming (
     .clk        (clk),
     .core_reset (core_reset),
+    .scan_en    (scan_en),
     .reset_seen (reset_seen),
     .armed      (armed)
   );
@@ -104,7 +116,10 @@ module read_rule_window_shuffle (
   logic held_started  = 1'b0;
 
   always @(posedge clk) begin
-    if (armed) begin
+    if (!armed) begin
+      slice_started = 1'b0;
+      held_started  = 1'b0;
+    end else begin
       for (int group = 0; group < 4; group++) begin
         if (window_shift[group] | (|weight_load[group * 4 +: 4])) begin
           if (!slice_started) begin
@@ -135,11 +150,13 @@ endmodule
 // =============================================================================
 
 // The group add reads the return registers on every edge, so they must
-// equal 2.0's on every edge. They load on every reset edge, so the check
-// starts on the edge after the first reset edge rather than after reset.
+// equal 2.0's on every edge of mode func from a core reset on. They load on
+// every reset edge, so the check starts on the edge after the first reset
+// edge since power-up or mode shift, rather than after reset.
 module read_rule_tile_reduction (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              scan_en,
   input  logic [15:0][21:0] partial_sum,
   input  logic [15:0][21:0] returned
 );
@@ -150,6 +167,7 @@ module read_rule_tile_reduction (
   read_rule_arming u_arming (
     .clk        (clk),
     .core_reset (core_reset),
+    .scan_en    (scan_en),
     .reset_seen (reset_seen),
     .armed      (armed)
   );
@@ -165,7 +183,9 @@ module read_rule_tile_reduction (
   logic started = 1'b0;
 
   always @(posedge clk) begin
-    if (reset_seen) begin
+    if (!reset_seen) begin
+      started = 1'b0;
+    end else begin
       if (!started) begin
         $display("read rule check started: tile_reduction/returned at %0t", $realtime);
         started = 1'b1;
@@ -187,6 +207,7 @@ endmodule
 module read_rule_requantizer (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              scan_en,
   input  logic              lane_enable,
   input  logic [1:0]        lane_slot,
   input  logic              lane_layer_four,
@@ -202,6 +223,7 @@ module read_rule_requantizer (
   read_rule_arming u_arming (
     .clk        (clk),
     .core_reset (core_reset),
+    .scan_en    (scan_en),
     .reset_seen (reset_seen),
     .armed      (armed)
   );
@@ -244,7 +266,9 @@ module read_rule_requantizer (
   logic started = 1'b0;
 
   always @(posedge clk) begin
-    if (armed && result_write) begin
+    if (!armed) begin
+      started = 1'b0;
+    end else if (result_write) begin
       if (!started) begin
         $display("read rule check started: requantizer/result_data at %0t", $realtime);
         started = 1'b1;
@@ -268,6 +292,7 @@ endmodule
 module read_rule_output_streamer (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              scan_en,
   input  logic              data_valid,
   input  logic [1:0]        write_pointer,
   input  logic [119:0]      data_word,
@@ -282,6 +307,7 @@ module read_rule_output_streamer (
   read_rule_arming u_arming (
     .clk        (clk),
     .core_reset (core_reset),
+    .scan_en    (scan_en),
     .reset_seen (reset_seen),
     .armed      (armed)
   );
@@ -303,7 +329,9 @@ module read_rule_output_streamer (
   logic started = 1'b0;
 
   always @(posedge clk) begin
-    if (armed && pop) begin
+    if (!armed) begin
+      started = 1'b0;
+    end else if (pop) begin
       if (!started) begin
         $display("read rule check started: output_streamer/entry at %0t", $realtime);
         started = 1'b1;
@@ -322,6 +350,7 @@ endmodule
 module read_rule_input_packer (
   input  logic            clk,
   input  logic            core_reset,
+  input  logic            scan_en,
   input  logic            quad_taken,
   input  logic            last_quad,
   input  logic [1:0]      bank,
@@ -342,6 +371,7 @@ module read_rule_input_packer (
   read_rule_arming u_arming (
     .clk        (clk),
     .core_reset (core_reset),
+    .scan_en    (scan_en),
     .reset_seen (reset_seen),
     .armed      (armed)
   );
@@ -370,7 +400,9 @@ module read_rule_input_packer (
   logic started = 1'b0;
 
   always @(posedge clk) begin
-    if (armed && fill_write) begin
+    if (!armed) begin
+      started = 1'b0;
+    end else if (fill_write) begin
       if (!started) begin
         $display("read rule check started: input_packer/fill at %0t", $realtime);
         started = 1'b1;
@@ -395,6 +427,7 @@ endmodule
 bind window_shuffle read_rule_window_shuffle u_read_rule (
   .clk          (clk),
   .core_reset   (core_reset),
+  .scan_en      (scan_en),
   .weight_data  (weight_data),
   .column_word  (column_word),
   .gear_valid   (gear_valid),
@@ -411,6 +444,7 @@ bind window_shuffle read_rule_window_shuffle u_read_rule (
 bind tile_reduction read_rule_tile_reduction u_read_rule (
   .clk         (clk),
   .core_reset  (jdd_top.core_reset),
+  .scan_en     (scan_en),
   .partial_sum (partial_sum),
   .returned    (returned)
 );
@@ -418,6 +452,7 @@ bind tile_reduction read_rule_tile_reduction u_read_rule (
 bind requantizer read_rule_requantizer u_read_rule (
   .clk             (clk),
   .core_reset      (core_reset),
+  .scan_en         (scan_en),
   .lane_enable     (lane_enable),
   .lane_slot       (lane_slot),
   .lane_layer_four (lane_layer_four),
@@ -430,6 +465,7 @@ bind requantizer read_rule_requantizer u_read_rule (
 bind output_streamer read_rule_output_streamer u_read_rule (
   .clk           (clk),
   .core_reset    (core_reset),
+  .scan_en       (scan_en),
   .data_valid    (data_valid),
   .write_pointer (write_pointer),
   .data_word     (data_word),
@@ -441,6 +477,7 @@ bind output_streamer read_rule_output_streamer u_read_rule (
 bind input_packer read_rule_input_packer u_read_rule (
   .clk          (clk),
   .core_reset   (core_reset),
+  .scan_en      (scan_en),
   .quad_taken   (quad_taken),
   .last_quad    (last_quad),
   .bank         (bank),
