@@ -480,7 +480,8 @@ table.
        on every edge on which a reader samples it. Assertions bound to the
        design from outside the locked bench compare each gated register
        with a copy of its 2.0 logic on those edges.
-     - ``make read-rule`` (the five locked runs with the assertions) and
+     - ``make read-rule`` (the five locked runs and the four mode-shift
+       runs with the assertions) and
        ``make read-rule-broken`` (six copies with one gate enable delayed
        by one edge, each refused by the assertions), the extra bench of the
        low-power top's sign-off (R-68), and the locked workload run.

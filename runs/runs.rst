@@ -112,6 +112,9 @@ R-81   top (1.1)     own checks      +23.3      n/a       +9.9 FF    n/a       n
 R-82   tile          sign-off        +13.4      0         +11.4 FF   0         0      1,613 of 2,701        clean_rebuild_3
 R-83   top (1.1)     sign-off        +28.5      0         +9.7 FF    n/a       0      72,911 of 178,774     clean_rebuild_3
 R-84   top (1.0)     rebuilt views   n/a        n/a       n/a        n/a       n/a    n/a                   clean_rebuild_3
+R-85   top (2.1)     read rule       n/a        n/a       n/a        n/a       n/a    n/a                   read_rule_shift
+R-86   top (2.1)     read rule       n/a        n/a       n/a        n/a       n/a    n/a                   read_rule_shift
+R-87   top (2.1)     read rule       n/a        n/a       n/a        n/a       n/a    n/a                   read_rule_shift
 =====  ============  ==============  =========  ========  =========  ========  =====  ====================  ===============
 
 The Area column is taken from two reports. At placement (R-01 to R-03,

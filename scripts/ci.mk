@@ -18,11 +18,12 @@ CI_CONFIGS       := jdd_tile jdd_top jdd_top_eco jdd_tile_compact jdd_top_compac
 CI_LANES         ?= 2
 CI_JOBS          ?= 4
 
-CI_STEPS         := ci-model ci-floorplan-cases ci-liberty-cases ci-drc-marker-cases ci-reset \
+CI_STEPS         := ci-model ci-floorplan-cases ci-liberty-cases ci-drc-marker-cases ci-reset ci-read-rule \
                     ci-compact-tile ci-compact-top ci-low-power-tile ci-low-power-top \
                     $(addprefix ci-function-,$(CI_CONFIGS))
 
 .PHONY: ci ci-steps ci-compact-build ci-low-power-build ci-model ci-floorplan-cases ci-liberty-cases ci-drc-marker-cases ci-reset
+.PHONY: ci-read-rule
 .PHONY: $(addprefix ci-function-,$(CI_CONFIGS)) ci-compact-tile ci-compact-top ci-low-power-tile ci-low-power-top
 
 ci: ci-compact-build ci-low-power-build
@@ -71,6 +72,13 @@ ci-drc-marker-cases:
 ci-reset:
 	@$(MAKE) --no-print-directory reset-check
 	@$(MAKE) --no-print-directory reset-check-fault
+
+# The read-rule assertions of the low-power RTL on the locked runs and the
+# mode-shift runs, then the copies with one gate enable late, which they must
+# refuse, one after the other, since both write the SRAM model's copy
+ci-read-rule:
+	@$(MAKE) --no-print-directory read-rule
+	@$(MAKE) --no-print-directory read-rule-broken
 
 # -----------------------------------------------------------------------------
 # Lock, sources and bench of every configuration

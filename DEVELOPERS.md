@@ -57,7 +57,7 @@ result.
 | `make signoff-release` | after `make signoff`, one release run of each of those six levels (`SIGNOFF_LEVELS` narrows the list) |
 | `make signoff-released`, `make signoff-compact`, `make signoff-low-power` | the three parts of `make signoff` (1.x levels with the released top's views, 2.0's levels and 2.1's levels), for a rebuild split between clones of one commit |
 | `make load-share`, `make load-share-missing-group` | the share of the workload's edges on which each register group of the 2.0 top and tile (0, 0) loads, with each group's power from the 2.0 layout, and its failing case |
-| `make read-rule`, `make read-rule-broken` | the five locked top runs on the low-power RTL with the read-rule assertions, and the copies with one gate enable delayed by an edge, which they must refuse |
+| `make read-rule`, `make read-rule-broken` | the five locked top runs and the four mode-shift runs (`tests/low_power/read_rule_shift_tb.sv`) on the low-power RTL with the read-rule assertions, and the copies with one gate enable delayed by an edge, which they must refuse |
 | `make low-power-power`, `make power-compare-low-power` | the low-power top's power by part, class and flavour on the workload at TT, and the table of 2.1 against 2.0 by part and tile |
 | `make compact-power` | the compact top's power by part, class and flavour on the workload at TT |
 | `make drc-markers`, `make drc-markers-compact` | sign-off's unjudged DRC markers of 1.1 against 1.0, and of 2.0 against 1.1 |

@@ -102,9 +102,14 @@ Closed in release 2.1:
   mutants and gate simulation in R-68.
 - The read-rule assertions, bound from outside the locked bench, compare
   every gated register with a copy of its 2.0 logic on the edges on which
-  its readers sample it (`make read-rule`, the five locked runs), and six
-  copies with one gate enable delayed by an edge are each refused
-  (`make read-rule-broken`). Sign-off runs them as an extra bench.
+  its readers sample it, in mode `func` from a core reset on. `make
+  read-rule` runs them on the five locked runs and on four runs of a bench
+  beside the locked one, in which a tile finishes and drains in mode
+  `shift`, and both resets and a tile compared word for word follow (R-85,
+  R-86, [runs/read_rule_shift.rst](runs/read_rule_shift.rst)). Six copies
+  with one gate enable delayed by an edge are each refused (`make
+  read-rule-broken`). Sign-off runs the assertions as an extra bench, and
+  CI runs both targets.
 - Both levels signed off with the 2.0 floorplans, pins and outline, which
   sign-off's frozen check holds at both levels, and every own check of the
   compact levels passes on the low-power ones: floorplan and scan targets,
@@ -144,6 +149,10 @@ Open in release 2.1:
   bind in the main bench's files, so they run in its extra bench, which
   counts for coverage and mutants but not at a release, and in
   `make read-rule`. Gate-level runs don't check them.
+- The mode-shift runs of `make read-rule` can't tell the assertions from a
+  variant that judges the `func` edges between mode `shift` and the next
+  reset: in simulation the copies follow the registers through the shift
+  and match them when it ends, so that variant passed too (R-87).
 - 93 outputs of the top have a lower load limit in the Liberty view than in
   2.0, none under the 92.2 fF that 2.0 already had, against the 5 fF of the
   port budgets.
@@ -480,7 +489,9 @@ The targets of release 1.1 were measured on the tile's whole run R-21, the
 
 `bash .ci/run` installs what the tests use and runs `make ci`, which is the
 test command. It runs the model's tests, the floorplan, Liberty and
-DRC-marker check cases, the four-state reset check and its fault case, and
+DRC-marker check cases, the four-state reset check and its fault case, the
+read-rule assertions on the low-power RTL with their late-enable cases
+(`make read-rule`, `make read-rule-broken`), and
 `signoff run --only lock,design,bench` for each of the seven configurations
 (`jdd_tile`, `jdd_top`, `jdd_top_eco`, `jdd_tile_compact`,
 `jdd_top_compact`, `jdd_tile_low_power`, `jdd_top_low_power`), whose ECO,
