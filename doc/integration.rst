@@ -253,7 +253,9 @@ flip-flops, so no chain crosses between the clock domains.
 
 For shift the tester drives ``scan_en`` high, holds both resets high and
 runs both clocks at 10 ns. Every clock gate is open while ``scan_en`` is
-high. In mode ``func`` the chip holds ``scan_en`` low. Inside the macro
+high, the SRAMs' included, so the shift may write the SRAMs. After mode
+``shift`` the chip applies both resets and software loads the weights
+again, as at power-up. In mode ``func`` the chip holds ``scan_en`` low. Inside the macro
 ``scan_en`` reaches the flip-flops through a buffer tree.
 
 Every flip-flop is a mux-D scan flip-flop with an inverted output (SDFH,

@@ -34,8 +34,9 @@ Clock      ``func``  ``shift``  Domain
 ``pclk``   10 ns     10 ns      APB slave, asynchronous to ``clk``
 =========  ========  =========  =============================================
 
-Both clocks have an uncertainty of 27 ps for setup and 8 ps for hold. The
-wait states of Section 4 hold for the ``func`` periods.
+The macro is specified at these periods only. Both clocks have an
+uncertainty of 27 ps for setup and 8 ps for hold. The wait states of
+Section 4 hold for the ``func`` periods.
 
 Ports
 =====
@@ -86,12 +87,14 @@ Port              Width  Direction  Function
 ================  =====  =========  ==========================================
 
 A quad is transferred on a rising edge of ``clk`` where both ``quad_valid``
-and ``quad_ready`` are high. ``quad_ready`` is a register output and does
+and ``quad_ready`` are high. The source may change or withdraw an offer that
+has not been taken. ``quad_ready`` is a register output and does
 not depend on ``quad_valid`` (``stalls``). It is low in every cycle in which
 the core holds the run enable clear. It falls on the take edge (Section 4)
 of the write that clears the run enable, so a quad can be transferred on
 that edge but on no later one until the core takes the write that sets the
-run enable again (``tile_boundary``). Every scenario checks that
+run enable again (``tile_boundary``). A write of 1 while the run enable is
+set changes nothing. Every scenario checks that
 ``quad_ready`` is low from the completion of the clearing write on. It is
 also low while no buffer can take a tile (``stalls``).
 
@@ -223,7 +226,7 @@ An access completes with PSLVERR, and has no effect, in these cases:
 * the core domain is in reset;
 * ``paddr[1:0]`` is not zero, or the offset is not in the table;
 * a write to STATUS or TILE_COUNT;
-* a write to WEIGHT_COMMAND of a value other than 0, 1 or 2;
+* a write to WEIGHT_COMMAND of a 32-bit value other than 0, 1 or 2;
 * a commit or fetch while the engine is not idle.
 
 A read that completes with PSLVERR returns zero. The cases are checked by
@@ -235,22 +238,26 @@ APB transfers
 =============
 
 Every transfer crosses to the core and back. The bridge raises its request
-on the rising edge that ends the setup phase. The core takes it through a
-two-stage synchronizer and answers within 4 ``clk`` cycles for a register
-access and within 6 for a commit or fetch, which at the ``func`` periods is
-always inside the first access cycle. The acknowledge returns through a
-two-stage synchronizer on ``pclk``. The crossing therefore gives a range of 3
-to 4 wait states, 4 when the setup phase follows straight on the completion
-of an access that the core answered, because that access's acknowledge must
-first clear.
+on the rising edge that ends the setup phase, or on the next one when the
+setup phase follows straight on the completion of an access that the core
+answered, because that access's acknowledge must first clear. The core
+takes the request through a two-stage synchronizer and answers within 4
+``clk`` cycles for a register access and within 6 for a commit or fetch,
+which at the ``func`` periods is always inside the first access cycle. The
+acknowledge returns through a two-stage synchronizer on ``pclk``. The
+crossing therefore gives a range of 3 to 4 wait states, 4 when the request
+waits for the acknowledge to clear.
 
 The core takes a write on one ``clk`` edge, called the take edge, which is
-the fourth rising edge of ``clk`` after the rising edge of ``pclk`` that ends
-the setup phase. At the ``func`` periods a write set up at a falling edge of
-``pclk`` is therefore taken 9 or 10 ``clk`` edges after its setup phase
-begins, depending on the phase of the two clocks. Where that ``pclk`` edge
-falls inside the setup time of the synchronizer's first stage, the write may
-be taken one edge later. The rules of Section 6 count from the take edge.
+the fourth rising edge of ``clk`` after the rising edge of ``pclk`` that
+raises the request. At the ``func`` periods a write set up at a falling edge
+of ``pclk``, other than straight on the completion of an access that the
+core answered, is therefore taken 9 or 10 ``clk`` edges after its setup
+phase begins, depending on the phase of the two clocks. Straight on such an
+access it is taken one ``pclk`` cycle later. Where the ``pclk`` edge that
+raises the request falls inside the setup time of the synchronizer's first
+stage, the write may be taken one edge later. The rules of Section 6 count
+from the take edge.
 
 The wait states of each kind of access are given in the
 following table, in ``pclk`` cycles.
@@ -480,7 +487,8 @@ Release 2.1
 
 Release 2.1, the low-power derivative, keeps every port, rule and cycle of
 this document as release 2.0 has them. Its clock gates sit behind the port
-registers, which stay as they are, and each gated register holds the value
+registers, which stay as they are. In mode ``func``, from the first core
+reset after power-up or mode ``shift``, each gated register holds the value
 of release 2.0 on every edge on which it is read, so every port, including
 ``rgb_data`` while ``rgb_valid`` is low, is meant to take the value of
 release 2.0 on each cycle. The locked testbench runs unchanged on it, and

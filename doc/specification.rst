@@ -1049,7 +1049,8 @@ the active edges, against one slot edge in four in layers 1 to 3.
 Read rule
 ---------
 
-A read-rule gate opens on fewer edges than release 2.0 loaded. Its
+A read-rule gate opens on fewer edges than release 2.0 loaded. In mode
+``func``, from the first core reset after power-up or mode ``shift``, its
 registers must equal release 2.0's on every edge on which a reader samples
 them. The registers, their readers and the readers' strobes are given in
 the following table.
@@ -1060,7 +1061,7 @@ Registers               Readers                                          Sampled
 ``broadcast``, slice g  Window and weight pieces of the tiles of         ``window_shift[g]`` or ``weight_load[4g + l]``
                         group g                                          is high
 ``held_word``           Broadcast register, through ``gear_word``        ``gear_valid`` is high
-``returned``, group g   Four-group add into ``lane_sum``                 Every edge after the first core reset
+``returned``, group g   Four-group add into ``lane_sum``                 Every edge after the first core reset edge
 ======================  ===============================================  ==============================================
 
 A slice's gate opens on the edge on which its group's strobe is set, so it
@@ -1074,20 +1075,24 @@ lasts at least 62 edges, so the load on the reset edges that follow keeps
 the registers equal to release 2.0's. The read-rule assertions
 (``tests/low_power/read_rule_check.sv``) compare every gated register with
 a copy of its release 2.0 logic on these edges in every run of the top
-bench on the RTL.
+bench on the RTL, and in the runs of ``make read-rule`` that pass through
+mode ``shift`` between tiles (``tests/low_power/read_rule_shift_tb.sv``).
 
-The ports keep the values of release 2.0 on every cycle. ``rgb_data`` and
-``taken_data`` are port registers and stay as they are, as do the
-destinations of the APB crossing (``command_data``, ``command_address``,
-``command_write``) and the result path's stages 6 to 9, which load on
-92.8% of the active edges.
+In mode ``func``, from the first core reset after power-up or mode
+``shift``, the ports keep the values of release 2.0 on every cycle.
+``rgb_data`` and ``taken_data`` are port registers and stay as they are, as
+do the destinations of the APB crossing (``command_data``,
+``command_address``, ``command_write``) and the result path's stages 6 to
+9, which load on 92.8% of the active edges.
 
 Scan and test
 -------------
 
 Every gate passes the clock while ``scan_en`` is high, so in mode
-``shift`` every flip-flop shifts as in release 2.0. No flip-flop is added
-or removed, and the chains, their order and their lengths are those of
+``shift`` every flip-flop shifts as in release 2.0. A gated register then
+loads on every edge, and after mode ``shift`` the state is whatever the
+shift left, as at power-up, until a core reset. No flip-flop is added or
+removed, and the chains, their order and their lengths are those of
 release 2.0.
 
 Tile

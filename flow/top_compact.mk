@@ -22,7 +22,7 @@ top_compact.DONT_USE          := $(top.DONT_USE)
 
 # The band is sized, as in the released top, from the east-west nets at the
 # busiest cut through the SRAM row. The weight pair's channel is widened to
-# 54 um at the middle of the row and holds the top's central logic (shuffle,
+# 86.4 um at the middle of the row and holds the top's central logic (shuffle,
 # reduction, requantizer, registers), whose wires then cross no SRAM. The
 # three copies of each bank stand together, so that one selected word a bank
 # and reader runs along the band. The count on the placed top and the
