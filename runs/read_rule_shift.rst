@@ -103,8 +103,11 @@ reset, and the copies follow the registers until then, as at power-up.
    read rule: PASS, 5 runs and 4 mode-shift runs
 
 ``make read-rule-broken`` on the mend refused each of its six copies with
-one gate enable late by an edge (``read rule broken: PASS, 6 cases``), and
-sign-off's lock, design and bench checks of ``jdd_top_low_power`` passed.
+one gate enable late by an edge (``read rule broken: PASS, 6 cases``).
+Sign-off's lock, design and bench checks of ``jdd_top_low_power`` passed on
+the mend, and so did its coverage check (386 s), which runs the assertions
+in its extra bench in Verilator: the workload run and the run of seed 3
+each printed the six start lines and ``BENCH PASS``.
 
 R-87: checks of the new checks
 ==============================
