@@ -506,12 +506,13 @@ RTL, with each top's copy holding one inverted gate, which the proof must
 refuse. From a clean clone with an empty build folder and an empty home folder,
 `bash .ci/run` took 17 min 16 s at commit c4636bf on the first machine,
 39 min 7 s on the replacement machine while the 1.x part of the clean
-rebuild ran its own checks and tile sign-off, and 34 min 55 s there with
-nothing beside it at commit a798267, and 20 min 25 s there at commit
-6877357 with the read-rule step added, and ended with every step passing
-each time. The replacement machine ran the same steps at up to half the
-speed of the first (the 1.x build took 20.6 against 10.1 min), so CI's
-time there can exceed its aim of about 20 minutes. Its parallel steps share the tiles' stamps, so each
+rebuild ran its own checks and tile sign-off, 34 min 55 s there with
+nothing beside it at commit a798267, and 20 min 25 s with nothing beside it
+at commit 6877357, which added the read-rule step. Every step passed each
+time. The time depends on the machine: the replacement machine ran the
+same steps at about half the speed of the first (the 1.x build took 20.6
+against 10.1 min), and CI there took more than its aim of about 20 minutes.
+Its parallel steps share the tiles' stamps, so each
 stamp is written to a file named for the writing shell and moved into
 place, which lets two steps check one stamp at once. The
 1.x flows, coverage, mutants and whole sign-off runs are not in CI;
